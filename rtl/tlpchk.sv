@@ -125,6 +125,7 @@ module tlpchk import tlpchk_pkg::*; (
   logic [7:0]                        tc_map;
 
   // Gate enables
+  logic                              gate_reset;
   logic                              front_enable;
   logic                              set_enable;
   logic                              egress_enable;
@@ -134,12 +135,22 @@ module tlpchk import tlpchk_pkg::*; (
   // Regional clock gates
   // ==========================================================================
 
-  // Every enable is forced on in reset so that the gated flops see it
-  assign front_enable  = !link_rst_n || in_valid || ingress_busy || read_pending || extractor_busy;
-  assign set_enable    = !link_rst_n || hold_clock_enable;
+  // Every enable is forced on in reset so that the gated flops see it. The
+  // reset term is registered, because the port's budget counts from the
+  // leaves' clock and the gates see the clock 300 to 500 ps earlier. A gated
+  // flop then resets from the second cycle of the reset, which the minimum
+  // reset length covers.
+  always_ff @(posedge link_clk) begin
+    gate_reset <= !link_rst_n;
+  end
+
+  // in_valid reaches only the ungated beat registers, and the front gate
+  // opens on their registered copy
+  assign front_enable  = gate_reset || ingress_busy || read_pending || extractor_busy;
+  assign set_enable    = gate_reset || hold_clock_enable;
   // A window load clears a flit record behind the egress gate, and
   // flit_valid or read_pending covers every such load
-  assign egress_enable = !link_rst_n || egress_busy || record_busy || move_valid ||
+  assign egress_enable = gate_reset || egress_busy || record_busy || move_valid ||
                          walk_valid || (|verdict_valid) || flit_valid || read_pending;
 
   tlpchk_clock_gate u_gate_front (
@@ -176,6 +187,7 @@ module tlpchk import tlpchk_pkg::*; (
 
   tlpchk_ingress u_ingress (
     .clk           (front_clk),
+    .port_clk      (link_clk),
     .rst_n         (link_rst_n),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
@@ -239,7 +251,7 @@ module tlpchk import tlpchk_pkg::*; (
   // ==========================================================================
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_enable[lane] = !link_rst_n || record_valid[lane] || lane_busy[lane];
+    assign lane_enable[lane] = gate_reset || record_valid[lane] || lane_busy[lane];
 
     tlpchk_clock_gate u_gate_lane (
       .clk         (link_clk),

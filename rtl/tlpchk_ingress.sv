@@ -5,6 +5,7 @@
 
 module tlpchk_ingress import tlpchk_pkg::*; (
   input  logic                     clk,
+  input  logic                     port_clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
 
@@ -44,7 +45,10 @@ module tlpchk_ingress import tlpchk_pkg::*; (
   // Beat registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  // The beat registers and the beat sequence run on the ungated clock, so
+  // that in_valid reaches no gate enable. The beat fields load in every
+  // cycle and are read only with beat_valid.
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -52,9 +56,7 @@ module tlpchk_ingress import tlpchk_pkg::*; (
     end
   end
 
-  // The beat fields load in every clocked cycle, to keep in_valid off their
-  // 1,153 enables, and are read only with beat_valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     beat_start <= in_flit_start;
     beat_data  <= in_data;
     beat_mask  <= in_tlp_mask;
@@ -85,7 +87,7 @@ module tlpchk_ingress import tlpchk_pkg::*; (
 
   // flit_valid is decided from the port one cycle ahead, so the hold-buffer
   // write and macro address see a flop and not the beat decode
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       expect_second <= 1'b0;
       flit_ready    <= 1'b0;

@@ -63,6 +63,7 @@ module tlpchk_log import tlpchk_pkg::*; (
   endfunction
 
   logic                    log_clk;
+  logic                    gate_reset;
   logic                    log_clock_enable;
 
   record_t                 arriving [LANES];
@@ -102,7 +103,12 @@ module tlpchk_log import tlpchk_pkg::*; (
   // Log clock gate
   // ==========================================================================
 
-  assign log_clock_enable = !rst_n
+  // Reset term registered, as at the regional gates
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
+
+  assign log_clock_enable = gate_reset
                          || (arrive != '0)
                          || queue_pop
                          || stage_valid

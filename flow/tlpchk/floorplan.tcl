@@ -489,7 +489,7 @@ dict set sites set0    [list [expr {$buffer_centre - 8}] [expr {$block_top + $ma
 dict set sites set1    [list [expr {$buffer_centre + 8}] [expr {$block_top + $macro_halo + 3}]]
 dict set sites egress  [list [expr {$die_width - 12}] [expr {0.5 * $keepout_y0}]]
 dict set sites log     [list [expr {$column_x + $channel_width + 8}] [expr {$block_top + $macro_halo + 3}]]
-dict set sites ungated [list [expr {0.78 * $die_width}] [expr {$block_top + 0.40 * $upper}]]
+dict set sites ungated [list [expr {0.40 * $die_width}] [expr {$block_top + 0.40 * $upper}]]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set column [expr {$lane % $lane_columns}]
   set row [expr {$lane / $lane_columns}]

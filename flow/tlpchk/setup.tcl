@@ -57,7 +57,7 @@ set top_layer          M7
 set root_buffer        BUFx16f_ASAP7_75t_L
 set tap_buffer         BUFx12f_ASAP7_75t_L
 set tap_reach          30.0
-set trunk_width        0.064
+set trunk_width        0.16
 set trunk_spacing      0.08
 
 # ----------------------------------------------------------------------------
