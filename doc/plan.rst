@@ -236,8 +236,9 @@ In shift the tester drives ``scan_clk`` into both clock ports, so the block has
 no clock multiplexer. Each domain has its own synchronous reset, used directly
 as the reset of its own flops, so a transfer in the first cycle after a reset
 ends is taken (R8). Each domain sees the other's reset only through a two-flop
-synchronizer. Every regional gate enable is forced on while its domain is in
-reset.
+synchronizer, launched from a flop of the resetting domain's own clock.
+Every regional gate enable is forced on while its domain is in reset, from the
+second cycle of the reset on (section 7).
 
 The AHB bridge crosses between ``hclk`` and ``link_clk`` through two
 register-based asynchronous FIFOs, as in the reference documents' design:
@@ -274,7 +275,7 @@ on ``scan_en``.
 ==============  ====================================================  =======================================
 Gate            Flops and macros behind it                            Enable
 ==============  ====================================================  =======================================
-u_gate_front    ingress, staging, window, decode, scan, walk          beat valid, read issued last cycle, or
+u_gate_front    beat 0 staging, window, decode, scan, walk            beat valid, read issued last cycle, or
                                                                       any stage or entry valid
 u_gate_lane k   gather output and stage registers of lane k           record for lane k this cycle, or any
                                                                       lane k stage valid
@@ -290,14 +291,25 @@ u_entry_gate    beat 0 staging below u_gate_front, each capture       the load o
                 vectors of each flit record below u_gate_egress,      advance, a walk result for that record,
                 each drop queue entry and the write stage below       a drop queue entry write or a queued
                 u_gate_log                                            record)
-ungated tap     hold-buffer pointers, registers, counters, log        none
-                pointers, FIFO link side, synchronizers
+ungated tap     beat registers, hold-buffer pointers, registers,      none
+                counters, log pointers, FIFO link side,
+                synchronizers
 ==============  ====================================================  =======================================
 
 Each enable is the OR of the valid bits of every stage behind the gate, so no
 stage waits for a later transfer to get its clock edge (R5), and every enable is
 forced on in reset. The lane-gate enables are decoded from the starts registered
 at cycle 5, in the cycle before the records reach the lanes.
+
+No input port reaches a regional gate enable. The gates see the clock 300 to
+500 ps before the leaves, while the port budgets count from the leaves' mean
+arrival, so a port term would miss the enable's setup. The beat registers
+(``in_valid``, ``in_flit_start``, ``in_data``, ``in_tlp_mask``) and the beat
+sequence are therefore on the ungated tap, and the front gate opens on the
+registered beat valid. The reset term of every regional enable is a register
+that follows ``link_rst_n`` one cycle late, so a gated flop resets from the
+second cycle of a reset. The shortest reset allowed by the interface
+specification (section 10.3) is long enough for that.
 
 ASAP7 has no flop with a load enable, and a load multiplexer would cost one cell
 on every bit. The wide registers that load on an enable are therefore clocked

@@ -62,6 +62,7 @@ module tlpchk_control import tlpchk_pkg::*; (
 
   // Reset crossings
   logic                     link_reset_seen_n;
+  logic                     link_reset_launch_n;
   logic                     host_reset_launch_n;
   logic                     host_reset_seen_n;
 
@@ -137,14 +138,19 @@ module tlpchk_control import tlpchk_pkg::*; (
   // Reset crossings
   // ==========================================================================
 
+  // Each reset is launched from a flop of its own clock, because the port's
+  // input delay counts from the leaves' clock and leaves no time for the
+  // crossing bound.
+  always_ff @(posedge link_clk) begin
+    link_reset_launch_n <= link_rst_n;
+  end
+
   tlpchk_sync u_link_reset_sync (
     .clk (hclk),
-    .d   (link_rst_n),
+    .d   (link_reset_launch_n),
     .q   (link_reset_seen_n)
   );
 
-  // Launch hresetn from an hclk flop, because its input delay leaves no time
-  // for the crossing into link_clk.
   always_ff @(posedge hclk) begin
     host_reset_launch_n <= hresetn;
   end
