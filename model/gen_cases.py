@@ -320,7 +320,7 @@ def dense_flit(stream, rng, config):
 WORKLOAD = Config(0x0000001F, 0x03)
 
 
-def workload_stream(seed, flits, bad_rate=0.25, alternate_every=20, most=4):
+def workload_stream(seed, flits, bad_rate=0.25, alternate_every=20, most=4, config=WORKLOAD):
     rng = random.Random(seed)
     stream = Stream()
     for flit in range(flits):
@@ -329,7 +329,7 @@ def workload_stream(seed, flits, bad_rate=0.25, alternate_every=20, most=4):
         cross = not final and flit % alternate_every != 2
         bad = rng.random() < bad_rate
         max_carry = 30 if flit == flits - 2 else MAX_CARRY
-        ordinary_flit(stream, rng, WORKLOAD, bad=bad, cross=cross, final=final,
+        ordinary_flit(stream, rng, config, bad=bad, cross=cross, final=final,
                       max_carry=max_carry, alternate=alternate, most=most)
     return stream
 
@@ -795,6 +795,49 @@ def early_stream(seed, config, lanes):
 
 
 # ----------------------------------------------------------------------------
+# Restart after a link reset
+# ----------------------------------------------------------------------------
+
+# The flits after the reset are judged with the reset values of CTRL and TC_MAP
+RESTART = Config(model.CTRL_RESET, model.TC_MAP_RESET)
+
+OPEN_START = 44
+
+
+class Restart:
+    """Two streams with a link reset between them."""
+
+    def __init__(self, before, after):
+        self.before = before
+        self.after = after
+
+
+def open_flit(stream, rng, config):
+    """A flit that ends inside the longest TLP, which is cut off there.
+
+    The 1,043-DW write starts at DW 44 and leaves 1,028 DWs for later flits,
+    which sets the top bit of the carried count. Its record lies inside the
+    flit, so the flit leaves egress without waiting for the next one. It is
+    dropped for its length under every MPS below 4 KB.
+    """
+    assert stream.length % TLP_DWS == 0
+    flit_end = stream.flit_end
+    fill_few(stream, rng, config, OPEN_START)
+    stream.add(build_tlp(rng, "MWr64", length=0, tc=rng.choice(config.mapped), ohc=7, ts=7,
+                         first_be=0xF, last_be=0xF, prefixes="LLEE"), code=0x01)
+    del stream.dws[flit_end:]
+
+
+def restart_stream(seed, flits_before, flits_after):
+    """Ordinary traffic that stops inside a TLP, then ordinary traffic after a reset."""
+    rng = random.Random(seed)
+    before = workload_stream(seed, flits_before)
+    open_flit(before, rng, WORKLOAD)
+    after = workload_stream(seed + 1, flits_after, config=RESTART)
+    return Restart(before, after)
+
+
+# ----------------------------------------------------------------------------
 # Beats, model run and files
 # ----------------------------------------------------------------------------
 
@@ -825,8 +868,14 @@ def write_lines(path, width, values):
     path.write_text("".join("%0*x\n" % (width, value) for value in values))
 
 
-def write_case(folder, beats, checker, config):
+def write_case(folder, beats, checker, config, parts=None, split=0):
+    """Case files from one model run.
+
+    For a case with a restart, parts hold the model runs on each side of the
+    reset, whose counters add up to the case totals.
+    """
     folder.mkdir(parents=True, exist_ok=True)
+    parts = parts or [checker]
 
     ingress = [(start << 1152) | (mask << 1024) | data for start, mask, data in beats]
     egress = [(b.dw_valid << 1120) | (b.sop << 1088) | (b.eop << 1056) | (b.drop << 1024) | b.data
@@ -837,8 +886,8 @@ def write_case(folder, beats, checker, config):
               for report in checker.reports]
     stored = [record for record, report in zip(checker.records, checker.reports) if not report.lost]
     log = []
-    for entry, record in zip(checker.log_entries(), stored):
-        words = list(entry)
+    for record in stored:
+        words = list(record.entry)
         words[4] = (words[4] & 0x71F) | (record.index << 16)
         log.append(sum(word << (32 * i) for i, word in enumerate(words)))
 
@@ -849,9 +898,10 @@ def write_case(folder, beats, checker, config):
     meta[3] = len(log)
     meta[4] = config.ctrl
     meta[5] = config.tc_map
-    meta[6] = checker.tlp_count
-    meta[7] = checker.drop_count
-    meta[8] = checker.frame_err_count
+    meta[6] = sum(part.tlp_count for part in parts)
+    meta[7] = sum(part.drop_count for part in parts)
+    meta[8] = sum(part.frame_err_count for part in parts)
+    meta[9] = split
 
     write_lines(folder / "ingress.hex", 290, ingress)
     write_lines(folder / "egress.hex", 288, egress)
@@ -913,7 +963,12 @@ def figures(checker, flits):
     }
 
 
-def check_case(name, stream, beats, checker, rule_enable, starts_range):
+def check_case(name, stream, beats, checker, rule_enable, starts_range, open_end=False):
+    """Limits of the testbench.
+
+    With open_end, the last TLP must run past the last flit, as it does
+    ahead of a restart.
+    """
     problems = []
     flits = len(beats) // 2
     if len(beats) > MAX_BEATS:
@@ -926,7 +981,11 @@ def check_case(name, stream, beats, checker, rule_enable, starts_range):
         problems.append("%d reports" % len(checker.reports))
     if len(checker.log_entries()) > MAX_LOG:
         problems.append("%d log entries" % len(checker.log_entries()))
-    if checker.seek_header or checker.position > flits * TLP_DWS:
+    if checker.seek_header:
+        problems.append("stream ends before a header")
+    elif open_end and checker.position <= flits * TLP_DWS:
+        problems.append("stream ends between TLPs ahead of the reset")
+    elif not open_end and checker.position > flits * TLP_DWS:
         problems.append("stream ends inside a TLP")
     if checker.frame_err_count:
         problems.append("frame errors")
@@ -946,7 +1005,7 @@ def check_case(name, stream, beats, checker, rule_enable, starts_range):
         problems.append("model framing differs from the generated TLPs")
     for start, expected in stream.expected.items():
         tlp = tlp_starts.get(start)
-        if tlp is None:
+        if tlp is None or not tlp.judged:
             continue
         if expected < 0 and not tlp.dropped:
             problems.append("TLP at %d passed, expected a drop" % start)
@@ -973,7 +1032,7 @@ def build_cases():
         ("spanning",     spanning_stream(404),       SPANNING,                   1404, None),
         ("stalls",       workload_stream(505, 200),  WORKLOAD,                   1505, ordinary),
         ("reset_a",      workload_stream(606, 100),  WORKLOAD,                   1606, ordinary),
-        ("reset_b",      workload_stream(707, 100),  WORKLOAD,                   1707, ordinary),
+        ("reset_b",      restart_stream(707, 100, 20), WORKLOAD,                 1707, ordinary),
         ("logfull",      logfull_stream(808, 300),   WORKLOAD,                   1808, ordinary),
         ("frame",        workload_stream(909, 60),   WORKLOAD,                   1909, ordinary),
         ("late",         late_stream(1010, WORKLOAD), WORKLOAD,                  2010, None),
@@ -987,6 +1046,41 @@ def build_cases():
     ]
 
 
+def run_restart(name, restart, config, rng, starts_range):
+    """Model run through a link reset, checked against each part run alone.
+
+    The reset must forget the TLP left open, so the run through it gives
+    the outputs of the two parts, each from a reset block.
+    """
+    before = beats_of(restart.before, rng)
+    after = beats_of(restart.after, rng)
+    parts = []
+    for stream, beats, part_config, open_end in ((restart.before, before, config, True),
+                                                 (restart.after, after, RESTART, False)):
+        part = run_model(beats, part_config)
+        check_case(name, stream, beats, part, part_config.ctrl & 0x1F, starts_range, open_end)
+        parts.append(part)
+
+    checker = run_model(before, config)
+    checker.reset()
+    for flit_start, mask, data in after:
+        checker.beat(flit_start, mask, data)
+    for field in ("egress", "records", "reports"):
+        if getattr(checker, field) != getattr(parts[0], field) + getattr(parts[1], field):
+            raise RuntimeError("case %s: %s through the reset differ from the parts" % (name, field))
+    return before, after, checker, parts
+
+
+def print_figures(name, part, beats):
+    flits = len(beats) // 2
+    starts = starts_per_flit(part, flits)
+    print("%-12s flits %4d  beats in/out %4d/%4d  reports %4d  log %3d  judged %5d  "
+          "dropped %4d  lost %3d  starts a flit %d..%d" % (
+              name, flits, len(beats), len(part.egress), len(part.reports), len(part.log_entries()),
+              part.tlp_count, part.drop_count, part.lost_count, min(starts), max(starts)))
+    print("%12s  %s" % ("", ", ".join("%s %d" % item for item in figures(part, flits).items())))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes tests/cases/<case>/*.hex")
     default_out = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -995,18 +1089,19 @@ def main():
     out = Path(arguments.out)
 
     for name, stream, config, data_seed, starts_range in build_cases():
-        beats = beats_of(stream, random.Random(data_seed))
+        rng = random.Random(data_seed)
+        if isinstance(stream, Restart):
+            before, after, checker, parts = run_restart(name, stream, config, rng, starts_range)
+            write_case(out / name, before + after, checker, config, parts, len(before))
+            print_figures(name, parts[0], before)
+            print_figures("  restarted", parts[1], after)
+            continue
+
+        beats = beats_of(stream, rng)
         checker = run_model(beats, config)
         check_case(name, stream, beats, checker, config.ctrl & 0x1F, starts_range)
-        meta = write_case(out / name, beats, checker, config)
-
-        flits = len(beats) // 2
-        starts = starts_per_flit(checker, flits)
-        print("%-12s flits %4d  beats in/out %4d/%4d  reports %4d  log %3d  judged %5d  "
-              "dropped %4d  lost %3d  starts a flit %d..%d" % (
-                  name, flits, meta[0], meta[1], meta[2], meta[3], meta[6], meta[7],
-                  checker.lost_count, min(starts), max(starts)))
-        print("%12s  %s" % ("", ", ".join("%s %d" % item for item in figures(checker, flits).items())))
+        write_case(out / name, beats, checker, config)
+        print_figures(name, checker, beats)
 
 
 if __name__ == "__main__":

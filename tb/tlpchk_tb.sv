@@ -1508,6 +1508,35 @@ module tlpchk_tb;
     stall_rule = 1'b1;
   endtask
 
+  // Case beats up to meta word 9 leave egress with the stream inside a TLP.
+  // The shortest link reset then arrives with nothing in flight, and the rest
+  // of the case follows from the first cycle after it, framed from its own
+  // DW 0 and judged with the reset values of CTRL and TC_MAP.
+  task automatic restart_case(string what);
+    int split    = int'(case_meta[9]);
+    int shortest = link_reset_minimum();
+    if (split <= 0 || split >= int'(case_meta[0])) begin
+      fail($sformatf("%s: case %s holds no restart (meta word 9 is %0d)", what, case_name, split));
+      return;
+    end
+    append_case(0, split, GAPS_NONE);
+    release_traffic();
+    check_all({what, " ahead of the restart"});
+    if (!in_tlp_after[exp_count - 1]) fail($sformatf("%s: the stream is between TLPs at the restart", what));
+
+    reset_request_len = shortest;
+    reset_request     = 1'b1;
+    while (link_reset_edges == 0) @(posedge link_clk);
+    $display("%s: %0d-cycle reset inside a TLP with nothing in flight, %0d beats out", what, shortest, out_count);
+    clear_traffic();
+    clear_link_model();
+    append_case(split, int'(case_meta[0]) - split, GAPS_NONE);
+    release_traffic();
+    check_all({what, " after the restart"});
+    if (link_reset_length != shortest) fail($sformatf("%s: restart reset held %0d link cycles, expected %0d", what, link_reset_length, shortest));
+    if (pres_cycle[0] != link_release_cycle) fail($sformatf("%s: first flit after the restart presented at cycle %0d, reset ended at %0d", what, pres_cycle[0], link_release_cycle));
+  endtask
+
   // Link reset inside a TLP with an AHB read waiting, restart with case reset_b
   task automatic run_reset_link();
     logic [31:0] data;
@@ -1573,9 +1602,7 @@ module tlpchk_tb;
     if (pres_cycle[0] != link_release_cycle) fail($sformatf("reset_link: flit presented at cycle %0d, reset ended at %0d", pres_cycle[0], link_release_cycle));
 
     configure(case_meta[4], case_meta[5]);
-    append_case(0, int'(case_meta[0]), GAPS_NONE);
-    release_traffic();
-    check_all("reset_link reset_b");
+    restart_case("reset_link reset_b");
 
     // R18: transfers around each link reset. A stale request replayed after
     // the reset would leave CTRL or TC_MAP away from their reset values.
@@ -1678,9 +1705,7 @@ module tlpchk_tb;
     // Model traffic behind them
     load_case("reset_b");
     configure(case_meta[4], case_meta[5]);
-    append_case(0, int'(case_meta[0]), GAPS_NONE);
-    release_traffic();
-    check_all("reset_link reset_b after the shortest reset");
+    restart_case("reset_link reset_b after the shortest reset");
   endtask
 
   // One hclk reset with a read outstanding, then a read in the first cycle after it
