@@ -10,11 +10,13 @@ source $::env(TLPCHK_ROOT)/constraints/func.sdc
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# The flow times scan_en as a link_clk input instead of holding it low, so
-# that the shift paths into SI and the gates' test enables get hold repair
-# and the enable gets a buffer tree. The sign-off modes hold it by case
-# analysis. Like the other link_clk ports, it counts from the mean clock
-# arrival once the trees are built.
+# The flow leaves scan_en free instead of holding it low, so that the shift
+# paths into SI get hold repair. Paths from scan_en itself are false here.
+# scan_en is held by case analysis in both sign-off modes (low in func, high
+# in shift), so its own paths are never timed there, and as a link_clk input
+# its 300 ps budget from the mean clock arrival would have setup repair work
+# on every clock-gate test enable, which sees the clock 300 to 600 ps early.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$link_outside -max 300 [get_ports scan_en]
 set_input_delay {*}$link_outside -min 0   [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

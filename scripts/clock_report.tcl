@@ -106,7 +106,9 @@ if {[file exists $spef_file]} {
   set parasitics "SPEF $spef_file"
   read_spef $spef_file
 } else {
-  set parasitics "estimated from placement"
+  # Clock wires on M5, as the clock stage estimates them
+  set parasitics "estimated from placement, clock wires on M5"
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

@@ -123,10 +123,12 @@ detailed_placement
 # buffers. hclk is balanced with link_clk, because scan_clk drives both
 # ports in shift.
 
-# Pad cell, its delay at SS, the extra delay of a new chain, passes
-set pad_buffer BUFx2_ASAP7_75t_L
-set pad_step   19.0
-set pad_offset 10.0
+# Pad cell, its delay at SS, the extra delay of a new chain, passes. The
+# pads are SLVT like the tree buffers, so that a chain tuned at SS keeps its
+# share of the latency at FF. LVT pads left about 120 ps of skew at FF.
+set pad_buffer BUFx2_ASAP7_75t_SL
+set pad_step   14.0
+set pad_offset 8.0
 set pad_passes 3
 set pad_count  0
 

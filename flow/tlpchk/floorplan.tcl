@@ -329,8 +329,10 @@ set core_y1 [expr {$m + $core_height}]
 
 set column_x $buffer_block_x
 set block_top $core_y0
+set channels {}
 foreach slice {0 1 2 3} {
   set x [snap_up [expr {$column_x + $channel_width}] $site_width]
+  lappend channels $column_x $x
   set y $core_y0
   foreach set_name {set0 set1} {
     set inst [find_macro $buffer_master "*${set_name}*slice${slice}*"]
@@ -342,11 +344,30 @@ foreach slice {0 1 2 3} {
 }
 
 set header [find_macro $header_master "*log*header*"]
-fix_macro $header [snap_up [expr {$column_x + $channel_width}] $site_width] $core_y0 R0
+set x [snap_up [expr {$column_x + $channel_width}] $site_width]
+lappend channels $column_x $x
+fix_macro $header $x $core_y0 R0
 set block_east [expr {$column_x + $channel_width + [macro_width $header]}]
 if {$block_east + $macro_halo > $core_x1} {
   utl::error FLW 905 [format "the hold-buffer block ends at %.1f um, beyond the core at %.1f um" $block_east $core_x1]
 }
+
+# The channels hold the macro pins and their buffers only. Logic placed there
+# drives its buses east across the macros, where M6 is the only east-west
+# layer, and the first global route overflowed over every column. The soft
+# blockages keep global placement out and let repair buffers in.
+foreach {x0 x1} $channels {
+  set channel [odb::dbBlockage_create $block [um [expr {$x0 + $macro_halo}]] [um $core_y0] [um [expr {$x1 - $macro_halo}]] [um $block_top]]
+  $channel setSoft
+}
+
+# East of the block, the bottom strip is kept free up to the egress band.
+# Window flops placed there pulled the read data of the last column east
+# across the log header.
+set strip_x0 [expr {$block_east + $macro_halo}]
+set strip_x1 [expr {$core_x1 - $egress_band}]
+set strip [odb::dbBlockage_create $block [um $strip_x0] [um $core_y0] [um $strip_x1] [um $block_top]]
+$strip setSoft
 
 set info [find_macro $info_master "*log*info*"]
 set info_x [snap_down [expr {$die_width - $keepout_size - $info_keepout_gap - [macro_width $info]}] $site_width]
