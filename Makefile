@@ -38,7 +38,7 @@ SYNTH_INPUTS   = $(DESIGN) $(RTL_FILES) $(wildcard flow/asap7/*.v)
 FLOOR_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/floorplan.tcl flow/tlpchk/scan.tcl $(wildcard flow/lib/*.tcl) \
                  $(wildcard constraints/*.sdc)
 PLACE_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/place.tcl flow/tlpchk/scan.tcl $(wildcard flow/lib/*.tcl)
-CLOCK_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/clock.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*.sdc)
+CLOCK_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/clock.tcl flow/tlpchk/clock_repair.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS   = $(wildcard flow/lib/*.tcl)
 
 # From the clock tree on, the flow repairs setup at the slow corner and hold

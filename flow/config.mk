@@ -88,7 +88,8 @@ export POST_DETAIL_PLACE_TCL    = $(TLPCHK_ROOT)/flow/tlpchk/place.tcl
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN   = 15
-export CLOCK_SETUP_PASSES ?= 300
+export CLOCK_SETUP_PASSES ?= 0
+export CLOCK_HOLD_BUFFER_PERCENT ?= 4
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -98,7 +99,15 @@ export CLOCK_SETUP_PASSES ?= 300
 # stock repair after global routing runs over every endpoint, which does not
 # end in useful time at this size while setup is still missed.
 export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 64
+
+# Global routing keeps the overflow that is left after five extra
+# iterations, because each iteration takes six to fifteen minutes here and
+# the router did not converge in sixteen. The detailed router then meets the
+# overflow as shorts, which the sign-off's DRC counts, and is held to three
+# iterations, since later ones cannot clear shorts that the global route
+# left.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ----------------------------------------------------------------------------
 # Finishing

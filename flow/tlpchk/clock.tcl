@@ -301,36 +301,4 @@ for {set pass 0} {1} {incr pass} {
 
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
-# ============================================================================
-# Repair
-# ============================================================================
-
-# The port budgets count from the mean clock arrival, so the constraints are
-# read again once the trees are balanced.
-read_sdc $::env(TLPCHK_ROOT)/constraints/flow.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage_timing 4_1_cts_built
-
-# Trials of the trees stop here
-if {[info exists ::env(CLOCK_TREE_ONLY)]} {
-  exit
-}
-
-# Setup is repaired at the slow corner within a bound on passes, because at
-# this size a pass takes about ten seconds. Hold follows at the fast corner
-# with the flow's margin.
-if {$::env(CLOCK_SETUP_PASSES) > 0} {
-  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(CLOCK_SETUP_PASSES) -verbose
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-report_stage_timing 4_1_cts
-report_worst_paths 4_1_cts
-
-orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+source $::env(TLPCHK_ROOT)/flow/tlpchk/clock_repair.tcl
