@@ -158,9 +158,13 @@ signoff: final feed-points
 # Checks
 # ----------------------------------------------------------------------------
 
+# In CI the placed database is the func check's legalized copy of global
+# placement.
+CHECK_ODB ?= $(RESULTS)/$(CHECK_STAGE).odb
+
 check-floorplan:
 	python3 scripts/check_floorplan.py --setup flow/tlpchk/setup.tcl \
-	  --floorplan $(RESULTS)/2_floorplan.odb --odb $(RESULTS)/$(CHECK_STAGE).odb
+	  --floorplan $(RESULTS)/2_floorplan.odb --odb $(CHECK_ODB)
 
 # The bad case must fail on exactly the checks that it lists.
 check-floorplan-selftest:
@@ -191,7 +195,7 @@ ci-flow: global-place
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tlpchk/check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode || exit 1; \
 	done; \
 	signoff run signoff/tlpchk.toml -j $(THREADS) --early $(RESULTS)/$(CHECK_STAGE).odb --out $(FLOW_DIR)/so_early || exit 1; \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest || exit 1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest CHECK_ODB=$(RESULTS)/$(CHECK_STAGE)_legal.odb || exit 1; \
 	echo "ci-flow: checks took $$(( $$(date +%s) - start )) s"
 
 # ----------------------------------------------------------------------------

@@ -11,12 +11,13 @@ source $::env(TLPCHK_ROOT)/constraints/func.sdc
 # ----------------------------------------------------------------------------
 
 # The flow leaves scan_en free instead of holding it low, so that the shift
-# paths into SI get hold repair. Paths from scan_en itself are false here.
-# scan_en is held by case analysis in both sign-off modes (low in func, high
-# in shift), so its own paths are never timed there, and as a link_clk input
-# its 300 ps budget from the mean clock arrival would have setup repair work
-# on every clock-gate test enable, which sees the clock 300 to 600 ps early.
+# paths into SI get hold repair and the enable gets a buffer tree. Its paths
+# to the clock-gate test enables are false here. scan_en is held by case
+# analysis in both sign-off modes (low in func, high in shift), so those paths
+# are never timed there, and as a link_clk input its 300 ps budget from the
+# mean clock arrival would have setup repair work on every gate, which sees
+# the clock 300 to 600 ps early. The scan flops' SE pins stay timed.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$link_outside -max 300 [get_ports scan_en]
 set_input_delay {*}$link_outside -min 0   [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_pins *u_icg/SE]
