@@ -105,7 +105,33 @@ a pin that is on no net is not part of the grid, so the flow counts such pins
 itself. This self-test is not part of ``make ci-flow``, because it adds more
 than seven minutes.
 
-4 Not checked
+4 Checks on the blocked floorplan
+=================================
+
+With the soft blockages over the channels and the false path from
+``scan_en`` (commit 68110f5), the CI flow failed twice on the placed database
+of run congestion_3. The flow mode found the scan flops' SE pins
+unconstrained, since ``scan_en`` was their only source::
+
+    FAIL constrained: unconstrained endpoints in flow
+    [ERROR FLW-0920] 1 checks failed in mode flow
+
+The false path now ends at the clock-gate test enables only. The floorplan
+check then found global-placement cells up to 1.3 um inside the keep-out,
+which legalization moves out (0 at detailed placement)::
+
+    FAIL keep-out cells: 8 instances in the keep-out, first _181019_
+
+A placement blockage 2 um wider than the keep-out was tried. It first
+covered the end caps of the cut rows (DPL-0033), and with the rows cut at its
+edge the placer's wire length grew tenfold by iteration 600 at an overflow
+of 0.33, so the run was stopped and the idea dropped. The func check now writes its legalized copy
+of global placement, and the floorplan check reads that copy. On the same
+synthesis, ``make ci-flow`` then passed every check in 744 s, with the
+early sign-off as before (lock, placement, exceptions, constrained and sdc
+passed) and the floorplan self-test failing on its eight cases as expected.
+
+5 Not checked
 =============
 
 A run of ``make ci-flow`` from an empty build folder was not made on the

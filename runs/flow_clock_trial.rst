@@ -148,10 +148,72 @@ spine alone brings the egress gate's clock to about 398 ps with M5 wires, and
 the worst gate enables start at ``in_valid`` and ``link_rst_n``, whose budgets
 count from the mean clock arrival.
 
-6 Not checked
+6 Clock stage on run congestion_3
+================================
+
+The committed clock stage was run on the placed database of run
+congestion_3 (runs/flow_congestion.rst, RTL of commit 187c051), on 8 threads
+with both corners loaded. The trees took about 25 minutes, and the three
+balance passes ended with the sinks from 709.9 to 750.5 ps at SS (M5 clock
+wires, placement parasitics) and 1,893 balance buffers::
+
+    Balance pass 3: sinks from 709.9 to 750.5 ps, 1893 buffers
+    Timing: stage 4_1_cts_built wns_ps -482.4 tns_ps -311405.3
+            hold_wns_ps -107.4 cells 168208 area_um2 38760 utilization_pct 51.9
+
+The two worst endpoints are the enables of the extractor's local gates, the
+decode stage gate (-482.4 ps) and the scan table gate (-446.1 ps). Both
+start at the scan table and pass through the walk's done flag. The worst path
+launches at 742.5 ps, reaches the enable at 1,874.0 ps after 20 levels, and
+the local gate sees its clock at 532.4 ps of the next cycle, 210 ps before
+the launching flop. The enable logic alone takes 1,020 ps, more than the
+period, so neither a later gate clock nor a load multiplexer in place of the
+gate closes it. The take decision of the decode stage and the scan table has
+to come from registered state, as the window port already does. The walk
+paths follow at -262 to -274 ps, and the egress regional gate at -268.3 ps
+from the walk's slot valid flags.
+
+One such change was tried on the RTL and not taken yet. The scan table got a
+second bank, so that the decode stage and the scan load whenever a
+registered flag says a bank is free, and the walk reads its bank through 60
+registered copies of the bank select. Both enables then start at three flops
+and two or three gates, and the bench passed with the same figures (2,000
+millicycles a flit, latency 12 cycles, dense gap 0). It adds 2,314 flops, and
+in a synthesis of the extractor alone (SS, no placement) the walk's own
+endpoints lost 205 to 235 ps, through the select copies and one more
+multiplexer level. Its global placement was stopped at iteration 2,520,
+where the wire length had grown fifteenfold at an overflow of 0.35, so it
+has no placed figure.
+
+Setup repair after the tree took about 40 s a pass with both corners loaded
+and moved the WNS from -482.4 to -444.6 ps in ten passes, on the same gate
+enables. It was stopped, and the stage now repairs only hold by default
+(``CLOCK_SETUP_PASSES`` 0); the repair part of the stage is a script of its
+own (flow/tlpchk/clock_repair.tcl), so that it can restart from the saved
+trees.
+
+Hold repair at the fast corner found 14,673 endpoints short of the 15 ps
+margin, the worst at -107.4 ps on an egress capture flop. It inserted 6,730
+buffers (1.3% more area) before reaching its bound of 4% of the cells, which
+stops the command with an error that the script now catches::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6730 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    Timing: stage 4_1_cts wns_ps -482.4 tns_ps -312970.9 hold_wns_ps -68.3
+            cells 174938 area_um2 39251 utilization_pct 52.5
+
+The worst hold endpoint left is a write-data pin of a hold-buffer macro
+(-67.9 ps), whose Liberty hold is 50 ps at every corner. The other
+endpoints that the repair printed were egress entry and ingress beat
+registers. Why so many paths miss hold by this much at FF has not been
+traced yet; the spread of the balanced trees at FF is the first suspect.
+
+7 Not checked
 =============
 
 No detailed route, GDS, parasitic extraction or sign-off run followed, so the
-clock figures are estimates from placement parasitics. Setup repair after the
-tree was not run. The trial used the RTL and placement of run H, not those of
-run I.
+clock figures are estimates from placement parasitics. Sections 1 to 5 used
+the RTL and placement of run H, and section 6 those of run congestion_3.
+Setup repair after the tree ran only for the ten passes of section 6. Skew at
+FF was not measured on the trees of section 6.

@@ -17,8 +17,10 @@ so that the router ends and writes its congestion report. The clock nets are
 still ideal at this point, so the figures judge the floorplan and placement,
 not the final routing. Each route took 16 to 18 minutes.
 
-The runs are listed below. All use the RTL of commit b8e12f2 except run I,
-which uses that of commit bb34792 (the same cell count within 0.1%).
+The runs are listed below. Runs congestion_1 and congestion_2 use the RTL of
+commit b8e12f2, runs congestion_3 and congestion_4 that of commit 187c051
+(one more flop), and run I that of commit bb34792. All have the same cell
+count within 0.1%.
 
 =============  ===============================================================
 Run            Floorplan
@@ -27,7 +29,8 @@ I              as committed at bb34792 (runs/flow_placement.rst, section 5)
 congestion_1   soft blockages over the five channels of the hold-buffer block
 congestion_2   as congestion_1, with the egress pins above the block
 congestion_3   as congestion_1, with a soft blockage east of the block up to a
-               45 um egress band along the east edge
+               45 um egress band along the east edge (committed, commit 68110f5)
+congestion_4   as congestion_3, with the egress pins above the block
 =============  ===============================================================
 
 2 Overflow over the macros
@@ -79,7 +82,8 @@ Run             Overflow      Wire (mm)    WNS (ps)    Cells     Util.
 I               438,340       4,175        -238.7      164,173   51.0%
 congestion_1    351,423       4,275        -273.0      165,503   51.4%
 congestion_2    154,722       4,214        -242.3      163,951   50.9%
-congestion_3
+congestion_3    277,569       4,055        -198.3      164,248   50.9%
+congestion_4    567,377       4,446        -293.3      164,378   50.9%
 ==============  ============  ===========  ==========  ========  ========
 
 WNS is that of the placement stage at SS, after setup repair. In run
@@ -90,7 +94,57 @@ moved into the free area east of the block and pulled the last column's read
 data east across the header. Run congestion_3 keeps that area free up to the
 egress band, and keeps the egress pins along the whole east edge.
 
-4 Not checked
+Run congestion_3 gave the best placed timing so far (-198.3 ps) but about
+80% more overflow than congestion_2. Its route ended with::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1539148       1079784           70.15%            10 /  1 / 94830
+    M4             1637655       1224431           74.77%             9 /  1 / 89895
+    M6             1240675        959797           77.36%             9 /  1 / 56080
+    Total          9527424       6144844           64.50%            34 / 29 / 277569
+
+The congestion report, summed in a grid of 29 x 27 um bins, puts the
+east-west overflow of run congestion_3 in the dense logic above the block
+between x = 58 and 145 um (1,100 to 1,800 a bin), and the north-south
+overflow in the band just above the block's top edge (y = 82 to 110 um, up
+to 3,800 a bin), where the buses turn down into the channels. Over the
+macros it is now below 230 a bin. In run congestion_4 the egress logic moved
+off the freed strip into the top half, and the east-west overflow spread
+over x = 87 to 233 um (1,000 to 3,700 a bin). Moving the egress pins and
+closing the strip therefore work against each other, and both runs show that
+the remaining overflow is set by the density of the logic above the block
+rather than by the macros.
+
+4 Routability-driven placement
+==============================
+
+The placer's routability mode inflates cells where its own estimate finds
+congestion, and was tried on the floorplans of runs congestion_3 and
+congestion_2 (runs congestion_r3 and congestion_r2, the same RTL and
+settings but ``GPL_ROUTABILITY_DRIVEN`` 1). Both placements took about
+twice as long and came out far slower. Run congestion_r3 routed with more
+than five times the overflow of congestion_3 and half as much wire again::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1540191       1951374          126.70%            26 /  2 / 603361
+    M4             1637655       1898484          115.93%            12 /  1 / 445798
+    M6             1240675       1287999          103.81%            10 /  1 / 168778
+    Total          9528467       9306904           97.67%            54 / 52 / 1650831
+    [INFO GRT-0018] Total wirelength: 6114643 um
+
+The results are listed below against the wire-length-driven runs.
+
+==============  ============  ===========  ==========  ========  ========
+Run             Overflow      Wire (mm)    WNS (ps)    Cells     Util.
+==============  ============  ===========  ==========  ========  ========
+congestion_3    277,569       4,055        -198.3      164,248   50.9%
+congestion_r3   1,650,831     6,115        -893.4      174,359   54.2%
+congestion_r2                              -580.9      168,939   52.3%
+==============  ============  ===========  ==========  ========  ========
+
+The mode stays off.
+
+5 Not checked
 =============
 
 No detailed route followed any of these runs, so the overflow figures are

@@ -19,3 +19,13 @@ flow_placement_i,global_place,-1560.1,-1266259.8,10.9,,,36405
 flow_placement_i,detail_place,-238.7,-100344.3,10.9,,,38095
 flow_clock_trial,cts,-686.4,-547026.7,-213.2,,,38140
 flow_clock_trial,global_route,,,,not converged,,
+flow_congestion_i,global_route,,,,438340,,
+flow_congestion_1,detail_place,-273.0,,,,,
+flow_congestion_1,global_route,,,,351423,,
+flow_congestion_2,detail_place,-242.3,,,,,
+flow_congestion_2,global_route,,,,154722,,
+flow_congestion_3,detail_place,-198.3,-123153.5,10.9,,,38032
+flow_congestion_3,global_route,,,,277569,,
+flow_congestion_4,detail_place,-293.3,-225657.0,10.9,,,38074
+flow_congestion_4,global_route,,,,567377,,
+flow_pass_1,cts_built,-482.4,-311405.3,-107.4,,,38760

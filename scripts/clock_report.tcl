@@ -83,9 +83,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set flavours $flavour 1
   }
 }
+# Slow corner unless REPORT_CORNER names FF
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  missing corner "REPORT_CORNER is $corner, expected SS or FF"
+  finish
+}
+puts "clock_report: corner $corner"
 foreach flavour [dict keys $flavours] {
   set vt [dict get {SL SLVT L LVT R RVT} $flavour]
-  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
     read_liberty $file
   }
 }

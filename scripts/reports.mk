@@ -11,14 +11,17 @@ FLOORPLAN_ODB    ?= $(REPORT_RESULTS)/2_floorplan.odb
 
 .PHONY: clock-report cell-report xcheck reports-selftest
 
-# Both modes run even when the first fails, so that every figure is printed.
+# Both modes and both corners run even when one fails, so that every figure
+# is printed.
 clock-report:
 	@mkdir -p $(REPORT_WORK)
 	@status=0; \
 	for mode in func shift; do \
-	  REPORT_ODB=$(CLOCK_ODB) REPORT_MODE=$$mode openroad -no_init -exit scripts/clock_report.tcl \
-	    > $(REPORT_WORK)/clock_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(FIGURE|PASS|FAIL|clock_report:)' $(REPORT_WORK)/clock_$$mode.log; \
+	  for corner in SS FF; do \
+	    REPORT_ODB=$(CLOCK_ODB) REPORT_MODE=$$mode REPORT_CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl \
+	      > $(REPORT_WORK)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|PASS|FAIL|clock_report:)' $(REPORT_WORK)/clock_$${mode}_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status
 
