@@ -96,7 +96,10 @@ utl::report "Clock trees on [llength $tree_nets] nets"
 # Clock wires are estimated on M5, where the router puts them, rather than
 # at the platform's average of all layers. The tree builder's own wire repair
 # is left off, because it stops on the dont_touch trunk nets. Its dummy loads
-# are left off too, because the balance below evens out the leaves.
+# are left off too, because the balance below evens out the leaves. The
+# tree nets get no wide rule. With the builder's default, 750 nets carried
+# one, and the global router dropped them about fifteen at a time, each time
+# after five more congestion iterations, so it did not end in two hours.
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 repair_clock_inverters
@@ -106,6 +109,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
   -distance_between_buffers 80 \
+  -apply_ndr none \
   -dont_use_dummy_load
 
 # Local gates released
