@@ -84,9 +84,28 @@ clock nets dropped, and had not yet written a congestion report. The study
 route of the same placement before the trees (run congestion_3, three
 iterations, 18 minutes) had ended with 277,569 tracks of overflow, so the
 trees and 6,730 hold buffers meet the same crowding above the block. The
-rounds cost time without clearing the overflow, so the next pass must either
-lower the density above the block or route the clock roots without their
-wide rule.
+rounds cost time without clearing the overflow.
+
+The database after the clock stage held 750 nets with a non-default rule,
+the roots that the tree builder gives one by default, so at about fifteen a
+round the router would need some fifty rounds. A study route of the same
+database with every such rule removed (three iterations,
+``-allow_congestion``, 12 minutes) ended with::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1538777       1117329           72.61%            10 /  2 / 120134
+    M4             1637655       1244624           76.00%            10 /  1 / 105558
+    M6             1240675        954991           76.97%            10 /  1 / 61368
+    Total          9527053       6154053           64.60%            36 / 30 / 319053
+    [INFO GRT-0018] Total wirelength: 4078805 um
+
+The trees and hold buffers add 15% to the overflow of the placed study, in
+the same places: east-west in the logic above the block between x = 29 and
+145 um (up to 1,950 a bin of 29 x 27 um), and north-south in the band over
+the block's top edge (up to 5,060 a bin). The tree builder now gets
+``-apply_ndr none``, and only the trunk keeps its rule from the floorplan.
+The overflow itself is set by the density of the front logic above the
+block, which the next placement has to lower.
 
 4 Not checked
 =============
