@@ -24,7 +24,7 @@ floorplan and global placement         7 min
 resize, detailed placement, repair     17 min       WNS -198.3 ps
 clock trees and balance passes         25 min       sinks 709.9 to 750.5 ps
 hold repair and legalization           23 min       hold WNS -68.3 ps at FF
-global routing                         > 100 min    not ended (section 3)
+global routing                         115 min      stopped (section 3)
 =====================================  ===========  ==========================
 
 The clock stage's repair was restarted twice from the saved trees while its
@@ -79,15 +79,15 @@ local gates' trees) and started again::
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_spine
     [INFO GRT-0102] Start extra iteration 1/5
 
-After 100 minutes it was in its fourth such round, with the rules of 51
-clock nets dropped, and had not yet written a congestion report. The study
+It was stopped after 115 minutes, in its fifth such round, with the rules
+of 65 clock nets dropped and no congestion report written. The study
 route of the same placement before the trees (run congestion_3, three
 iterations, 18 minutes) had ended with 277,569 tracks of overflow, so the
 trees and 6,730 hold buffers meet the same crowding above the block. The
 rounds cost time without clearing the overflow.
 
 The database after the clock stage held 750 nets with a non-default rule,
-the roots that the tree builder gives one by default, so at about fifteen a
+nets of the trees that the builder gave one by default, so at about fifteen a
 round the router would need some fifty rounds. A study route of the same
 database with every such rule removed (three iterations,
 ``-allow_congestion``, 12 minutes) ended with::
@@ -110,7 +110,7 @@ block, which the next placement has to lower.
 4 Not checked
 =============
 
-Global routing had not ended when this record was written. No detailed
+Global routing was stopped before it ended. No detailed
 route, GDS, extraction or sign-off run in either mode followed,
 so every timing figure here rests on placement parasitics. Skew at FF was
 measured in func mode only. The power workload and the IR drop were not run.

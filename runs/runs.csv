@@ -29,5 +29,5 @@ flow_congestion_3,global_route,,,,277569,,
 flow_congestion_4,detail_place,-293.3,-225657.0,10.9,,,38074
 flow_congestion_4,global_route,,,,567377,,
 flow_pass_1,cts_built,-482.4,-311405.3,-107.4,,,38760
-flow_pass_1,global_route,,,,not ended (NDR rounds),,
+flow_pass_1,global_route,,,,stopped after 115 min,,
 flow_pass_1_study,global_route,,,,319053,,
