@@ -379,6 +379,13 @@ read data paths, so about 512 signals pass its north mouth against about 1,150
 vertical tracks on M3, M5 and M7 (R12). Macros block only M1 to M4, so the
 clock spine and the beat buses cross them on M5 to M7.
 
+Soft placement blockages cover the five channels and the strip east of the
+log macro up to a 45 um egress band along the east edge, from the core's
+south edge to the block's top. Global placement leaves them empty, while
+repair and hold buffers may still be placed there. Logic placed in the
+channels drove its buses east over the macros, where M6 is the only
+east-west layer left.
+
 8.3 Keep-out
 ------------
 
