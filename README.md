@@ -75,7 +75,7 @@ The test command is `make ci`, which `.ci/run` calls after it installs the packa
 | `make clock`, `make global-route`, `make route`, `make final` | clock trees, routing, fill, final reports and GDS |
 | `make signoff` | the whole flow, `signoff run signoff/tlpchk.toml`, and the project's own checks below |
 | `make function` | the sign-off's lock, design, bench, coverage and mutant checks |
-| `make clock-report`, `make cell-report` | insertion, skew, gate levels, gated share and gate-enable setup; utilization, SLVT share and hold-buffer share |
+| `make clock-report`, `make cell-report` | insertion, skew, gate levels, gated share and gate-enable setup, at SS and FF; utilization, SLVT share and hold-buffer share |
 | `make scan-shift`, `make scan-shift-selftest` | the shift simulation through every chain of the final netlist, and its failure on a damaged chain list |
 | `make xcheck`, `make reports-selftest` | the four-state simulation after reset, and the report scripts' failure on their bad cases |
 | `make feed-points` | the IR-drop feed points (signoff/feed_points.toml) from the floorplan's straps |
