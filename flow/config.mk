@@ -60,7 +60,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY            = 0.62
+# The front logic packed to 0.62 overflowed the global route east to west
+# (277,569 tracks in study congestion_3), and 0.56 halved that.
+export PLACE_DENSITY            = 0.56
 export GPL_ROUTABILITY_DRIVEN   = 0
 
 # Global placement is driven by wire length only. The timing-driven mode

@@ -144,7 +144,38 @@ congestion_r2                              -580.9      168,939   52.3%
 
 The mode stays off.
 
-5 Not checked
+5 Lower placement density
+=========================
+
+The maps of runs congestion_3 and flow_pass_1 put the east-west overflow in
+the front logic, which global placement packs to its target density of 0.62
+while the average utilization is 51%. Run congestion_d is congestion_3 with
+``PLACE_DENSITY`` 0.56 and the constraints of commit 5dde3fc. Its study route
+ended with about half the overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1539837       1093217           71.00%             9 /  1 / 45601
+    M4             1637655       1240053           75.72%            10 /  2 / 48153
+    M6             1240675       1003992           80.92%             8 /  1 / 33294
+    Total          9528113       6231502           65.40%            32 / 26 / 145902
+    [INFO GRT-0018] Total wirelength: 4094093 um
+
+The results are listed below against run congestion_3.
+
+==============  ============  ===========  ==========  ========  ========
+Run             Overflow      Wire (mm)    WNS (ps)    Cells     Util.
+==============  ============  ===========  ==========  ========  ========
+congestion_3    277,569       4,055        -198.3      164,248   50.9%
+congestion_d    145,902       4,094        -230.4      165,621   51.4%
+==============  ============  ===========  ==========  ========  ========
+
+The east-west overflow a bin fell from up to 1,800 to up to 1,320 and moved
+from the west half of the front toward the middle, just above the block
+(x = 87 to 233 um, y = 55 to 82 um). TNS improved from -123,154 to
+-108,247 ps, while WNS lost 32 ps on the same walk paths. The flow now
+places at a density of 0.56, the lowest overflow of the studies so far.
+
+6 Not checked
 =============
 
 No detailed route followed any of these runs, so the overflow figures are

@@ -31,3 +31,5 @@ flow_congestion_4,global_route,,,,567377,,
 flow_pass_1,cts_built,-482.4,-311405.3,-107.4,,,38760
 flow_pass_1,global_route,,,,stopped after 115 min,,
 flow_pass_1_study,global_route,,,,319053,,
+flow_congestion_d,detail_place,-230.4,-108247.4,11.2,,,38417
+flow_congestion_d,global_route,,,,145902,,

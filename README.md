@@ -22,7 +22,7 @@ The block is not signed off. The flow figures come from the first full pass, run
 | placement at 941.176 ps | -198.3 ps after detailed placement and setup repair, against about -47 ps (open, four placements missed it) |
 | scan | every flop a scan flop, 15 `link_clk` chains and one `hclk` chain stitched in the flow |
 | clock tree | trees below the trunk balanced to a skew of 40.6 ps at SS but 103.8 ps at FF; insertion 750.5 ps against 350 ps and gate-enable setup to -482 ps (open, estimates) |
-| routing | global routing of the pass was stopped after 115 minutes of rounds that dropped the trees' wide rules; a study route without them ends with 319,053 tracks of overflow in the logic above the macro block (runs/flow_pass_1.rst); no detailed route, GDS or sign-off in both modes yet (open) |
+| routing | global routing of the pass was stopped after 115 minutes of rounds that dropped the trees' wide rules; a study route without them ends with 319,053 tracks of overflow in the logic above the macro block (runs/flow_pass_1.rst), and a placement density of 0.56, now the flow's, halved the placed study's overflow to 145,902 (runs/flow_congestion.rst, section 5); no detailed route, GDS or sign-off in both modes yet (open) |
 
 Each open item stands in signoff/pending with its figure.
 
