@@ -134,6 +134,10 @@ passed) and the floorplan self-test failing on its eight cases as expected.
 5 Not checked
 =============
 
+``make ci-flow`` was not run again after the placement density became 0.56
+(runs/flow_congestion.rst, section 5). The floorplan check passed on that
+run's detailed placement, with 0 checks failed.
+
 A run of ``make ci-flow`` from an empty build folder was not made on the
 present RTL, so its 32 minutes are the sum of the stage times. The early
 sign-off judges no slack, and the shift check judges names only, because
