@@ -56,6 +56,80 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement, and the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["eg_dw_valid"]
+reason = "bits 0 to 26 are always high, because DWs 0 to 31 of beat 0 and DWs 32 to 58 of beat 1 always hold TLP bytes. Bits 27 to 31 follow the beat"
+
+[[allow]]
+what   = "constant_output"
+names  = ["err_lane[2]"]
+reason = "the port carries lane numbers up to 5, and with three lanes its top bit is always low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "bursts are taken as single transfers, and protection and locking are not used (interface specification, section 8.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+          "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+          "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+          "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes haddr[13:2] and reads whole words, so bits 1:0 and 31:14 are not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are taken alike, and IDLE and BUSY alike, so only bit 1 is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable field ends at bit 10 (CTRL.MPS), so write data bits 31:11 are not used"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Both FIFOs pass Gray pointers of two bits. Synthesis merges the top Gray bit
+# with the top binary bit, so that flop is listed by its binary name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_request_fifo.write_gray", "u_control.u_request_fifo.write_pointer[1]",
+          "u_control.u_request_fifo.read_gray", "u_control.u_request_fifo.read_pointer[1]",
+          "u_control.u_response_fifo.write_gray", "u_control.u_response_fifo.write_pointer[1]",
+          "u_control.u_response_fifo.read_gray", "u_control.u_response_fifo.read_pointer[1]"]
+reason = "Gray-coded FIFO pointers, one bit changing a transfer, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.link_fifo_reset", "u_control.host_ack"]
+reason = "four-phase FIFO clear handshake, each level held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_control.link_reset_launch_n", "u_control.host_reset_launch_n"]
+reason = "each domain sees the other's reset only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_request_fifo.storage"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_response_fifo.storage"]
+reason = "response FIFO words, read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 
