@@ -239,3 +239,4 @@ SCAN_CHAINS    ?= $(FLOW_DIR)/scan/chains.txt
 include scripts/ci.mk
 include scripts/reports.mk
 include scripts/scan.mk
+include scripts/handoff.mk

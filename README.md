@@ -12,7 +12,7 @@ The block is not signed off. The RTL is frozen at the state of commit 187c051 (r
 
 | Part | State |
 |---|---|
-| specification, plan, integration notes, review table | written, R1 to R27 with their covering runs |
+| specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open |
 | reference model and generated cases | 23 model tests pass, the 18 committed cases equal the generator's output |
 | RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst); three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
 | testbench | 12 runs, all pass; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
@@ -56,7 +56,7 @@ The targets of the specification are listed below against the measured figures, 
 | doc/interface.rst | ports, TLP format, check rules, egress marks, flow control, registers, ordering and resets |
 | doc/plan.rst | units, data path, cycle plan, memories, clocks, clock trunk and gates, floorplan, power grid, scan |
 | doc/integration.rst | placement in the port, resets, credit bounds, assumed chip power grid, scan |
-| doc/design_review.rst | review findings R1 to R27 with their fixes and covering tests |
+| doc/design_review.rst | review findings R1 to R29 with their fixes and covering tests |
 | runs/ | run table and run records |
 
 ## 4 Tools
@@ -81,5 +81,6 @@ The test command is `make ci`, which `.ci/run` calls after it installs the packa
 | `make check-pin-tracks-selftest` | the macro pin track check's failure on a macro moved 6 nm |
 | `make feed-points` | the IR-drop feed points (signoff/feed_points.toml) from the floorplan's straps |
 | `make picture` | the layout picture of the placed database |
+| `make handoff` | the hand-off views in build/flow/handoff: GDS, abstract LEF, netlist, SPEF and timing models at SS and FF, SDC of both modes |
 
 The block is one flat level, so the project has no flat timing across a hierarchy to check. A stage of the flow is redone only when the content of its inputs or settings changes, and `FLOW_DIR` moves the whole flow to another folder. `build/` may be a link to a cache folder.
