@@ -31,7 +31,7 @@ ID     Failing case                                     Severity  Fix           
 R1     Four TLPs separated by NOP runs need nine walk   serious   NOPs and prefixes are folded into the walk  workload run, NOP runs between
        steps when each NOP run costs a step, so a                 pointers by segmented suffix scans, so the  all four TLPs of a flit,
        two-cycle flit takes three cycles.                         walk takes one step per TLP.                ``millicycles_per_flit`` 2000
-R2     Four chained 64-to-1 pointer selects take about  serious   The walk loop was synthesized and timed     runs/walk_standalone.rst
+R2     Four chained 64-to-1 pointer selects take about  serious   The walk loop was synthesized and timed     runs/extractor_area.rst
        912 ps at SS against about 770 ps of stage                 alone at SS first, and ``LANES`` was set
        budget.                                                    from it.
 R3     Two flits of 19 minimum TLPs leave three flits   serious   Every flit is written to the hold buffer,   dense run, one, two and three
@@ -129,7 +129,7 @@ R21    A flit of 20 TLPs leaves 15 cycles after it      moderate  The specificat
 R22    One root buffer and an unbuffered trunk give     moderate  Insertion is budgeted per tap when the      clock report from the routed
        an estimated 390 ps of insertion against                   trunk is placed, with wide upper-metal      database
        350 ps.                                                    arms.
-R23    Four chained 59-to-1 selects are estimated at    moderate  The walk loop was timed alone before the    runs/walk_standalone.rst
+R23    Four chained 59-to-1 selects are estimated at    moderate  The walk loop was timed alone before the    runs/extractor_area.rst
        1.0 to 1.1 ns.                                             rest of the design.
 R24    The plan had no area, flop or floorplan budget   moderate  The budgets are derived from the first      runs/ first synthesis record,
        (about 21,500 link_clk flops and 60,000 cells              synthesis and stated in the floorplan.      floorplan check
@@ -145,4 +145,30 @@ R27    Ambiguities: ``eg_valid`` in reset, when the     minor     Each is stated
        timestamp is taken, a transfer meeting a reset,
        framing after a discarded beat, the drop scan
        where a start and an end-clear meet.
+=====  ===============================================  ========  ==========================================  ================================
+
+5 Findings from the layout
+==========================
+
+The placed and routed databases of run flow_pass_6 showed the two faults
+below, each with its failing case from the layout (runs/flow_cut_demand.rst,
+runs/flow_pass_6.rst). Both change the architecture or the trunk plan, so
+they are open until a revised plan has been reviewed as in section 4.
+
+=====  ===============================================  ========  ==========================================  ================================
+ID     Failing case                                     Severity  Fix                                         Cover
+=====  ===============================================  ========  ==========================================  ================================
+R28    Nets that cross a north-south cut line over the  serious   None yet. Candidates are a beat-wide move   cut count and global route of
+       west half of the block number 6,933 to 7,494               port to egress, a compact flit window       the next floorplan,
+       against 9,248 east-west tracks where the                   beside the decode and scan, and egress      runs/flow_cut_demand.rst
+       macros take M2 to M4, a ratio of 0.75 to 0.81              reading beats from the hold buffer
+       before any detour. The flit window, its three              instead of whole flits.
+       wide read ports, the suffix scan tables and
+       the 2,048-bit move to egress cross the block
+       east to west, and global routing ends with
+       363,025 tracks of overflow.
+R29    The unbuffered spine loses its wide rule where   serious   None yet. Buffered arms, or a spine kept    clock report from the routed
+       global routing is congested (GRT-0273), and                on M7 with routing blockage below, are      database, electrical check
+       the tap buffer inputs see 2.53 ns of slew at               candidates.
+       SS against the library's limit.
 =====  ===============================================  ========  ==========================================  ================================
