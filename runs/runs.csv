@@ -59,3 +59,7 @@ flow_pass_6,detail_place,-225.3,-98090.6,11.1,,,38191
 flow_pass_6,cts,-490.8,-267845.0,-71.5,,,39435
 flow_pass_6,global_route,-735.9,-780112.4,-250.6,363025,,39435
 flow_pass_6,detail_route,,,,,705869,39435
+flow_pass_7,detail_place,-225.3,-98090.6,11.1,,,38191
+flow_pass_7,cts,-490.8,-267845.0,-71.5,,,39435
+flow_pass_7,global_route,-735.9,-780112.4,-250.6,363025,,39435
+flow_pass_7,signoff,-976.8,,-440.8,,22313,39435

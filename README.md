@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze), which gave the same results again on the present commit. The flow figures come from passes on that RTL. Run flow_pass_4 rebuilt it from synthesis and repeated run flow_pass_3 exactly. Runs flow_pass_2, flow_pass_4 and flow_pass_5 stopped in detailed routing on DRT-0255 at macro pins, whose stubs stood 0.006 um off their M4 tracks inside the macros' obstruction (runs/flow_pass_5.rst). Run flow_pass_6 places every macro with an M4 and an M5 track through the middle of its pins, and went on to a routed database with 705,869 violations and a GDS, on which parts of the sign-off ran (runs/flow_pass_6.rst, section 4): with extracted parasitics, setup misses by 976.8 ps at SS and hold by 440.8 ps at FF, and the spine's tap inputs see a slew of 2.5 ns. The state of each part is listed here.
+The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze), which gave the same results again on the present commit. The flow figures come from passes on that RTL. Run flow_pass_4 rebuilt it from synthesis and repeated run flow_pass_3 exactly. Runs flow_pass_2, flow_pass_4 and flow_pass_5 stopped in detailed routing on DRT-0255 at macro pins, whose stubs stood 0.006 um off their M4 tracks inside the macros' obstruction (runs/flow_pass_5.rst). Run flow_pass_6 places every macro with an M4 and an M5 track through the middle of its pins, and went on to a routed database with 705,869 violations and a GDS, on which parts of the sign-off ran (runs/flow_pass_6.rst, section 4): with extracted parasitics, setup misses by 976.8 ps at SS and hold by 440.8 ps at FF, and the spine's tap inputs see a slew of 2.5 ns. Run flow_pass_7 rebuilt commit 8e93094 from a clean checkout with `make signoff`, repeated run flow_pass_6 exactly, and ran the sign-off on its GDS (runs/flow_pass_7.rst): lock, design, size, structure, bench, coverage, equiv, placement, gatesim, grid, power, crossings, IR drop, parasitics, corners and macros pass, while mutants, rtl, DRC, LVS, electrical and slack fail. Its routing group and the project's own scripts had not ended when the session that ran it ended. The state of each part is listed here.
 
 | Part | State |
 |---|---|
@@ -45,7 +45,7 @@ The targets of the specification are listed below against the measured figures, 
 | buffer levels to a regional gate | 2 | 2 | flow_pass_6, `make clock-report` |
 | link_clk flops behind a regional gate | 85% | 94.1% | flow_pass_6, `make clock-report` |
 | gate enable setup | met | regional gates to -286.0 ps at SS (flow_pass_6), local extractor gates to -482.4 ps (flow_pass_1), estimates | flow_pass_1, flow_pass_6 |
-| static IR drop per rail | 3% | not measured | |
+| static IR drop per rail | 3% | VDD 1.45%, VSS 1.55% at SS, estimates | flow_pass_7, sign-off ir |
 | line coverage, branch coverage | 90% | 99.6%, 99.7% | function_freeze |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 23, 18 | function_freeze |
 
