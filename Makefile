@@ -151,15 +151,17 @@ feed-points:
 	openroad -python -no_init -no_splash -exit scripts/feed_points.py \
 	  --odb $(RESULTS)/2_floorplan.odb --out signoff/feed_points.toml
 
-# The sign-off runs alone on the machine once the flow has ended.
+# The sign-off runs alone on the machine once the flow has ended. The
+# project's own reports are short, so they run first and their figures
+# stand even when the long sign-off run is cut off.
 SIGNOFF_CORES := 14
 
 signoff: final feed-points
 	@status=0; \
-	signoff run signoff/tlpchk.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/tlpchk || status=1; \
 	for check in clock-report cell-report xcheck scan-shift scan-shift-selftest reports-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	signoff run signoff/tlpchk.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/tlpchk || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
