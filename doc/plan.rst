@@ -518,3 +518,136 @@ control and AHB     about 2,300    registers, FIFOs
 The window entries and the capture entries hold 13,696 of the 26,234 flops. The block
 is therefore well above the planned size, although every wide register loads
 through a local gate and the gather keeps only the DWs that a lane reads.
+
+12 Revision for the next pass
+=============================
+
+12.1 Cause
+----------
+
+Sections 1 to 11 describe the design that runs flow_pass_6 and flow_pass_7
+built. Its global route ended with 363,025 tracks of overflow, almost all on
+the east-west layers, and the nets that cross a north-south cut line over the
+west half of the block number 0.75 to 0.81 of the east-west tracks there
+(runs/flow_cut_demand.rst, review finding R28). Three things add up at those
+cuts:
+
+* the front logic (window, decode, scan, walk, gather) lies in a band 123 um
+  high above the hold-buffer block, where the macros take M2 and M4 from the
+  tracks below it,
+* the window feeds both the extractor in the west and egress in the east, so
+  its 8,192 data flops spread over the whole width of the block,
+* four buses are flit-wide (2,048 bits): ingress to the hold buffer and the
+  window, hold-buffer read data to the window, and the window to egress.
+
+The clock spine lost its wide rule in that congestion (GRT-0273), and the tap
+buffer inputs saw 2.53 ns of slew at SS (R29). This section gives the changes
+planned for the next pass. They change no port, register or check rule of the
+interface specification.
+
+12.2 Beat-wide data path
+------------------------
+
+Every flit bus becomes a beat bus of 1,024 bits, and each transfer takes two
+cycles, one for each beat. At one flit every two cycles each bus is therefore
+used in every cycle, as the ingress and egress ports are. The changes are
+listed below.
+
+=====================  ====================================  ====================================
+Path                   Present                               Revised
+=====================  ====================================  ====================================
+hold-buffer write      flit from beat 0 staging and beat 1,  beat k from the beat register into
+                       both sets in one cycle                set k in the next cycle
+hold-buffer read       both sets in one cycle, into the      each set in a cycle without a write
+                       window flit-wide                      to it, into the window beat-wide
+window load            flit-wide                             beat-wide, beat k into half k of
+                                                             the entry
+window to egress       flit-wide, one cycle                  beat-wide, beat 0 and then beat 1
+beat 0 staging         1,024 bits wait for beat 1            removed
+=====================  ====================================  ====================================
+
+Set 0 is written in the cycle after beat 0 is registered, and set 1 in the
+cycle after beat 1. Idle cycles may lie between the beats of a flit (interface
+specification, section 3.1), so the two sets are scheduled on their own. A
+read-back reads each set in the first cycle, from the one in which it is due,
+that has no write to that set. Since a set is written at most once in two
+cycles, each half of a read-back waits at most one cycle, and the read path
+keeps its rate of one flit every two cycles while flits arrive at line rate,
+as in section 5.2. The write address and the window tail move on only when
+beat 1 is taken, so a beat 0 that a new flit start discards is overwritten
+in the hold buffer and in the window.
+
+A window entry is loaded half by half, and the decode stage starts when both
+halves are in, so the cycle plan of section 4 keeps its decode at cycle 3.
+Beat 0 of a flit moves to its capture entry at cycle 6 and beat 1 at cycle 7.
+Egress loads beat 0 into the output register at cycle 10, so the move of
+beat 1 is not on the latency path, and every beat still leaves 11 cycles
+after it is presented. An entry is free once its beat 1 has moved, one cycle
+later than in section 3.1. A read-back flit then holds its entry for seven
+cycles, and four entries give a read path of four flits in seven cycles,
+against one flit in 2.125 cycles at the 1,024 Gb/s line.
+
+The beat 0 staging register (1,024 data flops behind a local gate) is
+removed, because no path needs the whole flit in one cycle. The window keeps its four
+entries and egress its three capture entries.
+
+12.3 Floorplan
+--------------
+
+The hold-buffer block moves to the south-east corner, so that the front
+logic has the full height of the core in the west. Its width is unchanged
+(four channels and columns of 51.25 um, a fifth channel and the log header
+macro, 239.7 um), and it ends 20 um west of the core's east edge. The regions
+are listed below for the present die of 349.218 x 218.430 um.
+
+==================  ================================  ==============================================
+Region              Place (um)                        Contents
+==================  ================================  ==============================================
+front               x 1 to 88 at full height, and     ingress, window, decode, scan, walk, gather
+                    x 88 to 200 above the block
+lanes               x 200 to 260, above the block     three check lanes around their gates
+control             x 260 to 325, above the block     sequencer, registers, FIFO link side, the
+                                                      256x32 log macro at the north edge
+egress              x 300 to 348, y 96 to 194, and    capture entries, output register; output
+                    the 20 um strip east of the       flops of the DWs whose pins lie beside the
+                    block                             block
+hold-buffer block   x 88 to 328, y 1 to 95            as in section 8.2
+keep-out            x 325 to 349, y 194 to 218        process and voltage monitor
+==================  ================================  ==============================================
+
+The front then has about 32,600 um2 for about 11,000 um2 of cells, and the
+east-west tracks at a cut through it are those of the full core height
+(about 13,600 on M2, M4 and M6). Cuts over the block keep 9,248 tracks. The
+demand expected at each cut is listed below, counting bus bits that cross it
+and taking the extractor's own crossings from runs/flow_cut_demand.rst.
+
+==========  ================================================  =======  =======  =====
+Cut x (um)  Crossing                                          Nets     Tracks   Ratio
+==========  ================================================  =======  =======  =====
+60          extractor (scan, window, decode, walk), beat      about    13,626   0.45
+            buses to the block and from it                    6,100
+120         write to slices 1 to 3, read from slices 0 to     about    9,248    0.50
+            3, extractor spill                                4,600
+175         write and read of slices 2 and 3, move to         about    9,248    0.40
+            egress, lane records (about 900)                  3,700
+260         move to egress, verdicts and flit records         about    9,248    0.24
+                                                              2,200
+==========  ================================================  =======  =======  =====
+
+These figures are estimates from bus widths. The next pass measures them with
+scripts/cut_demand.py on the placed database before it routes.
+
+12.4 Clock trunk
+----------------
+
+Three root buffers stand side by side beside the ``link_clk`` pin, each on
+the pin's net, and each drives one spine net with the wide rule on M6 and
+M7: the front taps, the taps above the west half of the block (sets, log,
+ungated), and the taps east of x = 200 um (lanes, egress). Every regional
+gate is still exactly two buffers from the pin. Each spine net is shorter
+and carries fewer loads than the single spine, and the east net, the
+longest at about 330 um, is estimated at about 180 ps of slew at SS on M7
+with its wide rule. The rule was dropped only under congestion, so the
+clock report of the next pass reads the layer and width of every spine
+segment after global route, and that run stops when any segment has lost
+its rule.
