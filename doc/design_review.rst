@@ -152,23 +152,96 @@ R27    Ambiguities: ``eg_valid`` in reset, when the     minor     Each is stated
 
 The placed and routed databases of run flow_pass_6 showed the two faults
 below, each with its failing case from the layout (runs/flow_cut_demand.rst,
-runs/flow_pass_6.rst). Both change the architecture or the trunk plan, so
-they are open until a revised plan has been reviewed as in section 4.
+runs/flow_pass_6.rst). Both change the architecture or the trunk plan. The
+revised plan (plan section 12) was reviewed as section 6 describes, and both
+stay open until the next pass has built it.
 
 =====  ===============================================  ========  ==========================================  ================================
 ID     Failing case                                     Severity  Fix                                         Cover
 =====  ===============================================  ========  ==========================================  ================================
-R28    Nets that cross a north-south cut line over the  serious   None yet. Candidates are a beat-wide move   cut count and global route of
-       west half of the block number 6,933 to 7,494               port to egress, a compact flit window       the next floorplan,
-       against 9,248 east-west tracks where the                   beside the decode and scan, and egress      runs/flow_cut_demand.rst
-       macros take M2 to M4, a ratio of 0.75 to 0.81              reading beats from the hold buffer
-       before any detour. The flit window, its three              instead of whole flits.
+R28    Nets that cross a north-south cut line over the  serious   Revision of plan section 12: beat-wide      cut count and global route of
+       west half of the block number 6,933 to 7,494               buses, the hold-buffer block moved to the   the next floorplan,
+       against 9,248 east-west tracks where the                   south-east corner, the window held to the   runs/flow_cut_demand.rst
+       macros take M2 to M4, a ratio of 0.75 to 0.81              west. Not yet built.
+       before any detour. The flit window, its three
        wide read ports, the suffix scan tables and
        the 2,048-bit move to egress cross the block
        east to west, and global routing ends with
        363,025 tracks of overflow.
-R29    The unbuffered spine loses its wide rule where   serious   None yet. Buffered arms, or a spine kept    clock report from the routed
-       global routing is congested (GRT-0273), and                on M7 with routing blockage below, are      database, electrical check
-       the tap buffer inputs see 2.53 ns of slew at               candidates.
+R29    The unbuffered spine loses its wide rule where   serious   Plan section 12.5: three spine nets from    clock report from the routed
+       global routing is congested (GRT-0273), and                three root buffers, and a stop after        database, electrical check
+       the tap buffer inputs see 2.53 ns of slew at               global route when a segment lost its rule.
+                                                                  Not yet built.
        SS against the library's limit.
 =====  ===============================================  ========  ==========================================  ================================
+
+6 Review of the revision for R28 and R29
+========================================
+
+Plan section 12 was reviewed before any design work by three reviewers who
+had only the requirements, the plan and the interface specification. Each
+hunted one kind of fault: the cycle-by-cycle behaviour of the beat-wide data
+path, limits with errors and resets, and the floorplan and clock budgets,
+which were recomputed from the ASAP7 technology and Liberty files. The
+findings below were shown with a failing case, and plan section 12 now
+carries each fix. None is built yet, so each cover names a bench run or a
+flow figure that the next pass must give.
+
+=====  ===============================================  ========  ==========================================  ================================
+ID     Failing case                                     Severity  Fix                                         Cover
+=====  ===============================================  ========  ==========================================  ================================
+R30    With a whole entry freed only after its beat 1   serious   Each entry half is free once its own beat   dense run at line rate after a
+       moves, a read-back flit of four TLPs holds its             has moved, and the next read of that set    20-cycle ``eg_ready`` stall,
+       entry nine cycles, so four entries read 0.444              is issued so that its data lands on the     ``BACKLOG`` back to zero
+       flits a cycle against 0.471 arriving, and the              edge of the move. The read path keeps one
+       backlog never drains after a stall.                        flit every two cycles, so the header-credit
+                                                                  bounds stand.
+R31    A four-TLP flit followed by a three-TLP flit     moderate  The move bus serves flits in order, and a   workload run with back-to-back
+       needs the move bus for two beats in one cycle.             beat 0 waits while an older beat 1 moves.   four-TLP and three-TLP flits
+R32    In a cycle without writes both sets are read     moderate  One set is read a cycle, set 0 first, on    cut count on the placed
+       at once, which needs 2,048 read nets, and the              one beat bus with a 2:1 select at each      database
+       cut at x = 120 um then reaches 0.76.                       channel mouth.
+R33    A flit whose beat 0 found no free entry gets     serious   The window or hold-buffer choice is made    stalls run, release of a stall
+       its beat 1 loaded beside the previous flit's               once at beat 0, and the entry is reserved   between the two beats of a flit
+       beat 0, and is framed and sent on wrong data.              until beat 1. The next flit counts for the
+       A header may also be gathered from a beat 0                gather only once its beat 1 is in.
+       that a new flit start later discards.
+R34    With 64 flits held, a beat 0 written in the      serious   A flit counts from its beat 0, set 0 is     overflow case of the stalls run,
+       next cycle overwrites the oldest held flit,                written only below 64 flits, an address is  ``OVERFLOW_COUNT`` against the
+       which is then sent with the wrong bytes.                   freed after both halves are read, and the   model
+                                                                  overflow rule of the interface
+                                                                  specification (section 6.4) moves to beat
+                                                                  0.
+R35    A run of flit starts writes set 0 in every       minor     The one-cycle bound is stated for legal     frame run, a run of starts
+       cycle, so reads of waiting flits wait for the              beat sequences, and the waiting flits       while flits wait, all of them
+       whole run.                                                 leave once the run ends.                    leave afterwards
+R36    One local gate per entry clocks both halves      moderate  One local gate for each half: eight for     every bench run
+       when one half loads, so half 0 takes beat 1.               the window and six for egress.
+R37    Gates that see the clock 300 to 500 ps before    serious   Insertion is budgeted by stage, the wide    clock report from the routed
+       their leaves, behind a 144 ps east spine, give             registers get gates fed from their tap      database
+       444 to 644 ps of insertion against 350 ps.                 with the regional enable in the local one,
+                                                                  and the front and egress regions get more
+                                                                  gates.
+R38    The log and ungated taps on the middle spine     moderate  The log tap moves to the east spine, and    clock report, skew
+       lie 88 to 253 um from some of their leaves.                the ungated tap is split into a west and
+                                                                  an east tap.
+R39    Section 12 planned no ``hclk`` root, so the      moderate  The ``hclk`` tree is built to the mean      clock report in shift
+       ``scan_clk`` skew in shift would be 220 to                 ``link_clk`` insertion with a delay chain
+       300 ps (as R10 on the first plan).                         at its root.
+R40    The track counts used the die height and         minor     Counts from the core height less rails and  cut count on the placed
+       counted rail and strap tracks as free.                     straps: 12,178 and about 8,080.             database
+R41    The egress and control regions overlapped, and   moderate  Disjoint regions, each with its density.    floorplan check
+       the hold-buffer control had no region.
+R42    The front's cell area left out the cells that    minor     About 15,200 um2 and 47% density.           placement density map
+       flat synthesis adds (11,000 um2 stated).
+R43    The die width, block top, column pitch and       minor     Section 8.1 now gives the present die, and  floorplan check
+       egress blockage of section 12 disagreed with               section 12 the block top at 96.48 um, the
+       sections 8 and 9.                                          51.3 um pitch and the 20 um strip.
+=====  ===============================================  ========  ==========================================  ================================
+
+The reviewers found no failing case for a link reset or an ``hclk`` reset in
+the middle of a beat-wide transfer, ``eg_ready`` stalls at either beat
+position, the credit count of 55 flits, the regional gate enables of the new
+stages, scan shift, the latency of flits with more TLPs than lanes, the slew
+of the east spine with its wide rule, the register distances to the pins, or
+the static IR drop over the moved macros.

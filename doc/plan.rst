@@ -337,15 +337,15 @@ The outline is a rectangle of aspect 1.6, long side east-west, sized by the
 floorplan script so that standard cells and macros fill 48% of the core at the
 first synthesis of the present RTL. The core sits inside a 1.35 um margin and is
 rounded up to whole rows and sites. The figures below come from the run of the
-flow on the present RTL (runs/runs.csv, ``place_lanes3``).
+flow on the present RTL (run flow_pass_7, floorplan log).
 
 =========================  ==================
 Figure                     Value
 =========================  ==================
-standard-cell area         21,698 um2
+standard-cell area         21,641 um2
 macro area                 14,204 um2
-die                        349.488 x 218.430 um
-core                       346.788 x 215.730 um
+die                        349.218 x 218.430 um
+core                       346.518 x 215.730 um
 start utilization          48.0%
 =========================  ==================
 
@@ -532,7 +532,7 @@ west half of the block number 0.75 to 0.81 of the east-west tracks there
 (runs/flow_cut_demand.rst, review finding R28). Three things add up at those
 cuts:
 
-* the front logic (window, decode, scan, walk, gather) lies in a band 123 um
+* the front logic (window, decode, scan, walk, gather) lies in a band 120 um
   high above the hold-buffer block, where the macros take M2 and M4 from the
   tracks below it,
 * the window feeds both the extractor in the west and egress in the east, so
@@ -542,8 +542,10 @@ cuts:
 
 The clock spine lost its wide rule in that congestion (GRT-0273), and the tap
 buffer inputs saw 2.53 ns of slew at SS (R29). This section gives the changes
-planned for the next pass. They change no port, register or check rule of the
-interface specification.
+planned for the next pass. They were reviewed as section 6 of the design
+review describes, and the fixes of findings R30 to R43 are included. One rule
+of the interface specification changes (section 12.3). No port or register
+changes.
 
 12.2 Beat-wide data path
 ------------------------
@@ -558,96 +560,160 @@ Path                   Present                               Revised
 =====================  ====================================  ====================================
 hold-buffer write      flit from beat 0 staging and beat 1,  beat k from the beat register into
                        both sets in one cycle                set k in the next cycle
-hold-buffer read       both sets in one cycle, into the      each set in a cycle without a write
-                       window flit-wide                      to it, into the window beat-wide
+hold-buffer read       both sets in one cycle, into the      one set a cycle, set 0 first, on
+                       window flit-wide                      one beat bus into the window
 window load            flit-wide                             beat-wide, beat k into half k of
                                                              the entry
-window to egress       flit-wide, one cycle                  beat-wide, beat 0 and then beat 1
+window to egress       flit-wide, one cycle                  beat-wide, flits in order, beat 0
+                                                             and then beat 1
 beat 0 staging         1,024 bits wait for beat 1            removed
 =====================  ====================================  ====================================
 
 Set 0 is written in the cycle after beat 0 is registered, and set 1 in the
-cycle after beat 1. Idle cycles may lie between the beats of a flit (interface
-specification, section 3.1), so the two sets are scheduled on their own. A
-read-back reads each set in the first cycle, from the one in which it is due,
-that has no write to that set. Since a set is written at most once in two
-cycles, each half of a read-back waits at most one cycle, and the read path
-keeps its rate of one flit every two cycles while flits arrive at line rate,
-as in section 5.2. The write address and the window tail move on only when
-beat 1 is taken, so a beat 0 that a new flit start discards is overwritten
-in the hold buffer and in the window.
+cycle after beat 1. The read data of the two sets share one beat bus, so
+each channel has a 256-bit 2:1 select at its mouth, and at most one set is
+read in a cycle, set 0 first when both are due (R32). A set's read waits for
+a cycle without a write to that set. For a legal beat sequence a set is
+written at most once in two cycles, so each half of a read-back waits at
+most one cycle. A run of flit starts writes set 0 in every cycle and holds
+off its reads for the length of the run (R35). Nothing is lost, because the
+flits in the hold buffer wait.
 
-A window entry is loaded half by half, and the decode stage starts when both
-halves are in, so the cycle plan of section 4 keeps its decode at cycle 3.
-Beat 0 of a flit moves to its capture entry at cycle 6 and beat 1 at cycle 7.
-Egress loads beat 0 into the output register at cycle 10, so the move of
-beat 1 is not on the latency path, and every beat still leaves 11 cycles
-after it is presented. An entry is free once its beat 1 has moved, one cycle
-later than in section 3.1. A read-back flit then holds its entry for seven
-cycles, and four entries give a read path of four flits in seven cycles,
-against one flit in 2.125 cycles at the 1,024 Gb/s line.
+The choice between the window and the hold buffer is made once, when beat 0
+is taken: the flit is loaded into the window when an entry half 0 is free
+and no older flit waits in the hold buffer. That entry is reserved until the
+flit's beat 1 is taken, or until a new flit start reuses it. A flit whose
+beat 0 found no free half is read back whole, and it stops counting as
+waiting only when its set 1 has been read (R33). The next flit counts as
+present for the gather only once its beat 1 is in the window, which is
+at the end of cycle 4 for back-to-back flits, two cycles before the gather
+needs it.
 
-The beat 0 staging register (1,024 data flops behind a local gate) is
-removed, because no path needs the whole flit in one cycle. The window keeps its four
-entries and egress its three capture entries.
+Each half of a window entry is free once its own beat has moved to egress,
+and the read of set k for the next read-back is issued in the cycle before
+half k becomes free, so that its data is loaded on the edge of the move, as
+section 3.1 allows for a whole entry (R30). The move bus serves flits in
+order, and a beat 0 waits while the beat 1 of an older flit moves (R31).
+Beat 0 of a flit moves to its capture entry in the cycle of its last gather
+at the earliest, and beat 1 in a later cycle. Egress loads beat 0 into the
+output register at cycle 10, so the move of beat 1 is not on the latency
+path, and every beat still leaves 11 cycles after it is presented.
 
-12.3 Floorplan
+The hold of one entry half is listed below, counted from the edge that
+loads it to the edge on which its beat moves. A read-back is issued so that
+its set 0 data lands on the edge of the move that frees half 0, and its set 1
+data one cycle later.
+
+==========================  ====================  ===============================
+Flit                        Half held (cycles)    Steps while held
+==========================  ====================  ===============================
+1 to 3 TLPs, loaded         5                     decode, scan, walk, gather with
+directly or read back                             the move of beat 0
+4 to 6 TLPs                 6                     one more walk cycle
+==========================  ====================  ===============================
+
+Four entries therefore turn four flits in five or six cycles. The read bus
+and the move bus, each one beat a cycle, then set the rate of the read path
+at one flit every two cycles, which drains a backlog at 0.029 flits a cycle
+while flits arrive at the 1,024 Gb/s line.
+
+Each half of every window entry and every capture entry has its own local
+clock gate, enabled by the load of that half (R36). The window has eight and
+egress six such gates, and the beat 0 staging gate is removed with its
+register.
+
+12.3 Hold-buffer overflow
+-------------------------
+
+A flit counts against the hold buffer from its beat 0. Set 0 is written only
+while fewer than 64 flits are held, set 1 only for a flit whose beat 0 was
+accepted, and an address is released only when both of its halves have been
+read (R34). The overflow rule of the interface specification (section 6.4)
+therefore changes from a flit that completes while 64 flits are held to a
+flit whose beat 0 is taken while 64 flits are held. Only a port that exceeds
+its credits reaches it.
+
+12.4 Floorplan
 --------------
 
 The hold-buffer block moves to the south-east corner, so that the front
 logic has the full height of the core in the west. Its width is unchanged
-(four channels and columns of 51.25 um, a fifth channel and the log header
-macro, 239.7 um), and it ends 20 um west of the core's east edge. The regions
-are listed below for the present die of 349.218 x 218.430 um.
+(four channels and columns at the 51.3 um pitch of the M5 grid, a fifth
+channel and the log header macro, 239.7 um), and it ends 20 um west of the
+core's east edge. The set 1 macros end at y = 96.48 um. The regions are
+disjoint and are listed below for the present die of 349.218 x 218.430 um
+(run flow_pass_7), with the cell area expected in each after the scan swap
+(R41, R42).
 
-==================  ================================  ==============================================
-Region              Place (um)                        Contents
-==================  ================================  ==============================================
-front               x 1 to 88 at full height, and     ingress, window, decode, scan, walk, gather
+==================  ================================  ===========================================  =======
+Region              Place (um)                        Contents                                     Density
+==================  ================================  ===========================================  =======
+front               x 1 to 88 at full height, and     ingress, window, decode, scan, walk, gather  47%
                     x 88 to 200 above the block
-lanes               x 200 to 260, above the block     three check lanes around their gates
-control             x 260 to 325, above the block     sequencer, registers, FIFO link side, the
-                                                      256x32 log macro at the north edge
-egress              x 300 to 348, y 96 to 194, and    capture entries, output register; output
-                    the 20 um strip east of the       flops of the DWs whose pins lie beside the
-                    block                             block
-hold-buffer block   x 88 to 328, y 1 to 95            as in section 8.2
+lanes               x 200 to 260, above the block     three check lanes around their gates         about
+                                                                                                   30%
+control             x 260 to 300 above the block,     sequencer, registers, FIFO link side,        56%
+                    and x 300 to 325 above y 194      hold-buffer control, the 256x32 log macro
+egress              x 300 to 348, y 97 to 194, and    capture entries, output register             58%
+                    the 20 um strip east of the
+                    block
+hold-buffer block   x 88 to 328, y 1 to 96.5          columns and channels as in section 8.2
 keep-out            x 325 to 349, y 194 to 218        process and voltage monitor
-==================  ================================  ==============================================
+==================  ================================  ===========================================  =======
 
-The front then has about 32,600 um2 for about 11,000 um2 of cells, and the
-east-west tracks at a cut through it are those of the full core height
-(about 13,600 on M2, M4 and M6). Cuts over the block keep 9,248 tracks. The
-demand expected at each cut is listed below, counting bus bits that cross it
-and taking the extractor's own crossings from runs/flow_cut_demand.rst.
+The soft blockage of section 8.2 east of the log macro becomes the 20 um
+strip, which only the output flops of the DWs whose pins lie beside the
+block may use. The window is held to x 1 to 120 um by a region, so that the
+content of each cut is fixed.
+
+The usable east-west tracks are counted from the core height with one M2
+track in seven taken by the rail and about six M6 tracks taken by each
+strap: 12,178 at a cut through the front and about 8,080 at a cut over the
+block (R40). The demand expected at each cut is listed below, counting the
+bus bits that cross it and taking the extractor's own crossings from
+runs/flow_cut_demand.rst.
 
 ==========  ================================================  =======  =======  =====
 Cut x (um)  Crossing                                          Nets     Tracks   Ratio
 ==========  ================================================  =======  =======  =====
-60          extractor (scan, window, decode, walk), beat      about    13,626   0.45
+60          extractor (scan, window, decode, walk), beat      about    12,178   0.50
             buses to the block and from it                    6,100
-120         write to slices 1 to 3, read from slices 0 to     about    9,248    0.50
-            3, extractor spill                                4,600
-175         write and read of slices 2 and 3, move to         about    9,248    0.40
+120         write to slices 1 to 3, read bus, move to         about    8,080    0.57
+            egress, extractor spill                           4,600
+175         write and read of slices 2 and 3, move to         about    8,080    0.46
             egress, lane records (about 900)                  3,700
-260         move to egress, verdicts and flit records         about    9,248    0.24
+260         move to egress, verdicts and flit records         about    8,080    0.27
                                                               2,200
 ==========  ================================================  =======  =======  =====
 
 These figures are estimates from bus widths. The next pass measures them with
-scripts/cut_demand.py on the placed database before it routes.
+scripts/cut_demand.py, given the same track capacity, on the placed database
+before it routes. Each channel mouth carries about 530 signals (write, read
+and select for one slice) against about 1,100 usable vertical tracks.
 
-12.4 Clock trunk
+12.5 Clock trunk
 ----------------
 
 Three root buffers stand side by side beside the ``link_clk`` pin, each on
-the pin's net, and each drives one spine net with the wide rule on M6 and
-M7: the front taps, the taps above the west half of the block (sets, log,
-ungated), and the taps east of x = 200 um (lanes, egress). Every regional
-gate is still exactly two buffers from the pin. Each spine net is shorter
-and carries fewer loads than the single spine, and the east net, the
-longest at about 330 um, is estimated at about 180 ps of slew at SS on M7
-with its wide rule. The rule was dropped only under congestion, so the
-clock report of the next pass reads the layer and width of every spine
-segment after global route, and that run stops when any segment has lost
-its rule.
+the pin's net, and each drives one spine net with a wide rule of 0.16 um on
+M6 and M7: the front taps (front gates and a west ungated tap for the beat
+registers), the taps above the block as far as x = 200 um (sets), and the
+taps east of it (lanes, log, egress, an east ungated tap for the registers,
+pointers, FIFO link side and synchronizers) (R38). Every regional gate is
+still exactly two buffers from the pin. The east spine, the longest at about
+354 um, is estimated at 178 ps of slew and 144 ps of delay to its taps at SS.
+
+Insertion is budgeted by stage: about 150 ps from the pin to the regional
+gate outputs and about 200 ps from a gate to its leaves. The wide registers
+that now sit under a local gate below a regional gate (window halves,
+capture halves, output register halves) are fed from their tap through a
+gate of their own, with the regional enable in each local enable, which
+removes one gate and one buffer level (about 75 ps). The front and egress
+regions get more gates, so that no leaf lies more than about 40 um from its
+gate (R37). The ``hclk`` tree is built to the mean insertion of the
+``link_clk`` leaves with a delay chain at its root, as before (R10, R39),
+and the clock report gives both trees of ``scan_clk`` together.
+
+The wide rule was dropped only under congestion, so the clock report of the
+next pass reads the layer and width of every spine segment after global
+route, and that run stops when any segment has lost its rule.

@@ -12,7 +12,7 @@ The block is not signed off. The RTL is frozen at the state of commit 187c051 (r
 
 | Part | State |
 |---|---|
-| specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open |
+| specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open, their revision (plan section 12) reviewed with R30 to R43 and not yet built |
 | reference model and generated cases | 23 model tests pass, the 18 committed cases equal the generator's output |
 | RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst); three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
 | testbench | 12 runs, all pass; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
@@ -56,7 +56,7 @@ The targets of the specification are listed below against the measured figures, 
 | doc/interface.rst | ports, TLP format, check rules, egress marks, flow control, registers, ordering and resets |
 | doc/plan.rst | units, data path, cycle plan, memories, clocks, clock trunk and gates, floorplan, power grid, scan |
 | doc/integration.rst | placement in the port, resets, credit bounds, assumed chip power grid, scan |
-| doc/design_review.rst | review findings R1 to R29 with their fixes and covering tests |
+| doc/design_review.rst | review findings R1 to R43 with their fixes and covering tests |
 | runs/ | run table and run records |
 
 ## 4 Tools
