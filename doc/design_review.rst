@@ -154,7 +154,10 @@ The placed and routed databases of run flow_pass_6 showed the two faults
 below, each with its failing case from the layout (runs/flow_cut_demand.rst,
 runs/flow_pass_6.rst). Both change the architecture or the trunk plan. The
 revised plan (plan section 12) was reviewed as section 6 describes, and both
-stay open until the next pass has built it.
+stay open until the next pass has built it. A first build of the revision to
+global placement (runs/revision_trial.rst) did not lower the cut demand,
+because the extractor's own stages spread along the block, and its bench
+missed the R30 drain check.
 
 =====  ===============================================  ========  ==========================================  ================================
 ID     Failing case                                     Severity  Fix                                         Cover

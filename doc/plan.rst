@@ -18,8 +18,8 @@ clocks and the floorplan.
 
 The block is one flat level named ``tlpchk`` in ASAP7 at 1,062.5 MHz
 (941.176 ps) with ten SRAM macros. It was planned at about 50,000 placed
-standard cells, and the synthesis of the present RTL gives 147,021 cells, of
-which 26,234 are flops (section 11).
+standard cells, and the synthesis of the present RTL gives 142,224 cells, of
+which 26,994 are flops (run flow_pass_8, section 11).
 The number of check lanes is the package constant ``LANES``, which is 3. Three
 lanes give the smallest block of the accepted range (3 to 6) and keep the walk
 loop inside one cycle at SS, and a flit of four TLPs then takes a second walk
@@ -496,7 +496,8 @@ pointer. The error port has 470 ps of output delay, and the AHB-Lite port
 
 The size of each unit at LANES = 3 is listed below, each unit mapped alone to
 the LVT SS libraries (runs/extractor_area.rst gives the method). The flat
-synthesis of the flow adds buffers and gives 147,021 cells in all.
+synthesis of the flow adds buffers and gives 142,224 cells in all (run
+flow_pass_8).
 
 ==================  =============  ====================================
 Unit                Cells          Largest item
@@ -515,7 +516,8 @@ lanes (3)           about 5,300    stage registers
 control and AHB     about 2,300    registers, FIFOs
 ==================  =============  ====================================
 
-The window entries and the capture entries hold 13,696 of the 26,234 flops. The block
+The window entries and the capture entries hold 13,696 of the 26,234 flops of
+run place_lanes3. The block
 is therefore well above the planned size, although every wide register loads
 through a local gate and the gather keeps only the DWs that a lane reads.
 
@@ -717,3 +719,13 @@ and the clock report gives both trees of ``scan_clk`` together.
 The wide rule was dropped only under congestion, so the clock report of the
 next pass reads the layer and width of every spine segment after global
 route, and that run stops when any segment has lost its rule.
+
+12.6 First build
+----------------
+
+A first implementation was built to global placement (runs/revision_trial.rst).
+It did not lower the cut demand, because only the window was held west and
+the scan tables and the walk spread east along the block, and its dense run
+missed the R30 drain after a stall in a stream of four-TLP flits. The main
+line keeps the design of sections 1 to 11 until a build of this section
+passes the bench and lowers the cut ratios.

@@ -63,3 +63,5 @@ flow_pass_7,detail_place,-225.3,-98090.6,11.1,,,38191
 flow_pass_7,cts,-490.8,-267845.0,-71.5,,,39435
 flow_pass_7,global_route,-735.9,-780112.4,-250.6,363025,,39435
 flow_pass_7,signoff,-976.8,,-440.8,,22313,39435
+revision_trial_1,synth,,,,,,33951
+revision_trial_1,global_place,-1087.8,-1588753.0,11.0,,,36802

@@ -1,0 +1,113 @@
+.. ============================================================================
+.. revision_trial.rst
+.. First build of the plan revision through global placement
+.. ============================================================================
+
+================================================
+First build of the plan revision to placement
+================================================
+
+1 Run
+=====
+
+Run revision_trial_1 builds the first implementation of plan section 12
+(branch ``revision``, commit 3fe6dd8, which is not on the main line): the
+beat-wide data path, the hold-buffer overflow at beat 0, the hold-buffer block
+in the south-east corner, the window registers held to x = 1 to 120 um in
+seventeen bands of 2.7 um, and three spine nets. It ran ``make place`` at four
+threads, beside run flow_pass_8, and stopped in detailed placement. The
+synthesis, the bench and the cut counts are listed below.
+
+==============================  ==================  =====================
+Figure                          Main line (pass 8)  revision_trial_1
+==============================  ==================  =====================
+synthesized cells               142,224             146,769
+flops                           26,994              26,138
+bench runs passed               12 of 12            11 of 12
+WNS after global placement      -1,199.0 ps         -1,087.8 ps
+global placement overflow       converged           0.191, diverged
+==============================  ==================  =====================
+
+2 Bench
+=======
+
+The bench of the same branch adds checks for review findings R30 to R35. The
+dense run fails its R30 check on the revised RTL. After a 20-cycle stall in a
+stream of four-TLP flits at the line rate, ``BACKLOG`` stays at 8 to 9 flits
+and never returns to zero, egress runs at 2,114 millicycles a flit, and the
+last 40 flits take up to 29 cycles. The present RTL passes the same check
+(``BACKLOG`` back to zero at beat 357 of 800). A four-TLP flit takes two walk
+cycles at ``LANES`` = 3, so the walk and the move bus run at exactly one flit
+in two cycles. Each idle input cycle swaps the cycles in which the two sets
+are written, and around each swap one read slot is lost, so the reads run at
+the arrival rate and the backlog does not drain. A cycle model of the read
+scheduling with a fifth window entry brought the backlog down to one flit,
+not to zero.
+
+The implementation departs from plan section 12 in three points, each needed
+for the R16 drain check: a set 0 read may be issued before the flit's beat 1
+is in and loads only if the flit is complete when it lands, each window half
+has its own beat-or-read select, and a flit stops counting as waiting when its
+set 1 read is issued. Each set's chip enable, write enable and address flops
+take ``in_valid`` and ``in_flit_start`` from the port in the same cycle, so the
+ingress port reaches flops at the hold-buffer channels, up to about 330 um
+from the west pins, behind a 380 ps input delay. That path was not timed.
+
+3 Cuts after global placement
+=============================
+
+scripts/cut_demand.py counted the nets at each cut of the global placement
+(3_3_place_gp.odb), with the track capacity of plan section 12.4 (core
+height, rails and straps taken off). The counts are listed below with those
+of the global placement of pass 6 (runs/flow_cut_demand.rst, section 4).
+
+==========  ==============  ================  ======  =====
+Cut x (um)  Pass 6 nets     Trial nets        Tracks  Ratio
+==========  ==============  ================  ======  =====
+60          6,248           9,524             12,237  0.78
+90          6,264           8,942             12,237  0.73
+120         5,942           5,777             8,219   0.70
+150         4,104           7,537             12,237  0.62
+175         not counted     7,692             8,219   0.94
+200         not counted     7,907             12,237  0.65
+230         not counted     6,915             8,219   0.84
+260         not counted     5,116             12,597  0.41
+290         not counted     3,623             8,219   0.44
+==========  ==============  ================  ======  =====
+
+The window stayed in its bands (10%, 50% and 90% of its registers at x = 11,
+50 and 106 um), but the rest of the extractor spread east along the block:
+decode at x = 35 to 117 um, the scan tables at 127 to 230 um, the walk at 227
+to 298 um and the lanes at 50 to 256 um (10% to 90% of their registers). The
+flit-wide buses inside the extractor (decode to scan, scan to walk, window to
+gather) therefore still cross the block, which cancels what the beat-wide
+buses saved.
+
+4 Detailed placement and a front region
+=======================================
+
+Detailed placement stopped on the window bands::
+
+   [ERROR DPL-0017] cannot place instance u_extractor.u_window.g_entry\[1\].data1\[908\]$_DFF_P_.
+
+A second trial held the whole front (every instance named ``u_extractor.`` or
+``u_ingress.``) in one region west of the block and above its west part, up
+to x = 200 um. The netlist is flat, so only flops keep a unit's name, and the
+region took 1,919 um2 of cells while its whole area was taken from the rest
+of the design. Global placement stopped at once::
+
+   [ERROR GPL-0301] Utilization 115.447 % exceeds 100%.
+
+The region was taken out again, and the branch keeps the bands.
+
+5 Result
+========
+
+The beat-wide data path and the moved block alone do not lower the cut
+demand, because the extractor's own flit-wide stages spread along the block.
+Its cells can be held together only where the netlist names them, so the
+next trial of R28 needs a netlist in which combinational cells keep their
+unit (hierarchical synthesis with the extractor kept as a module) or a
+front region sized from the unit's whole area. The R30 drain miss needs a
+change of the read scheduling or more window capacity. Both are open, and
+the main line keeps the design of runs flow_pass_7 and flow_pass_8.
