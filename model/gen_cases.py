@@ -313,6 +313,33 @@ def dense_flit(stream, rng, config):
     assert stream.length % TLP_DWS == 0
 
 
+def counted_flit(stream, rng, config, count, bad=False, final=False, max_carry=20):
+    """Adds one flit in which exactly count TLPs start; the last may cross."""
+    flit_end = stream.flit_end
+    bad_index = rng.randrange(count) if bad else None
+    for index in range(count):
+        last = index == count - 1
+        for attempt in range(400):
+            tlp = random_tlp(rng, config, bad=index == bad_index, small=attempt > 10)
+            gap = rng.choice((0, 0, 0, 1, 2))
+            if last and not final and attempt % 2 == 0:
+                gap = max(gap, flit_end - rng.randint(1, RECORD_DWS) - stream.length)
+            start = stream.length + gap
+            end = start + len(tlp)
+            if last:
+                fits = start < flit_end and end - flit_end <= (0 if final else max_carry)
+            else:
+                fits = end + 3 * (count - index - 1) <= flit_end
+            if fits:
+                stream.nops(gap)
+                stream.add(tlp, code=-1 if index == bad_index else 0)
+                break
+        else:
+            raise RuntimeError("no TLP %d of %d fits in flit %d" % (index, count, stream.flit))
+    if stream.length < flit_end:
+        stream.nops(flit_end - stream.length)
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -364,6 +391,46 @@ def dense_stream(seed, plan=DENSE_PLAN, most=4):
             max_carry = 30 if (part == len(plan) - 1 and flit == count - 2) else MAX_CARRY
             ordinary_flit(stream, rng, WORKLOAD, bad=bad, cross=not (final or before_dense),
                           final=final, max_carry=max_carry, most=most)
+    return stream
+
+
+FOUR_THREE = (4, 3, 4, 3, 4, 4, 3, 3)
+
+
+def counted_stream(seed, flits, pattern, bad_rate=0.2):
+    """Flits with the number of TLP starts taken in turn from pattern."""
+    rng = random.Random(seed)
+    stream = Stream()
+    for flit in range(flits):
+        counted_flit(stream, rng, WORKLOAD, pattern[flit % len(pattern)],
+                     bad=rng.random() < bad_rate, final=flit == flits - 1)
+    return stream
+
+
+# Header DW0 TC bits that the testbench inverts in the decoy beat 0
+DECOY_TC = 0x7 << 13
+
+
+def discard_stream(seed, pairs, config=WORKLOAD):
+    """Flit pairs whose first flit ends in a prefix run and second opens with its header DW0.
+
+    The TC of that header is 0, 1, 6 or 7, so with TC 0 and 1 mapped the
+    inverted TC of the decoy always turns the verdict.
+    """
+    rng = random.Random(seed)
+    stream = Stream()
+    for _ in range(pairs):
+        prefixes = good_prefixes(rng)
+        fill_exact(stream, rng, config, TLP_DWS - len(prefixes))
+        name = rng.choice(tuple(TYPES))
+        length = rng.randint(1, 16)
+        tc = rng.choice((0, 1, 6, 7))
+        address = rng.randint(0, 1024 - length) if name in MEMORY_NAMES else 0
+        stream.add(build_tlp(rng, name, length=length, tc=tc, address=address,
+                             ohc=rng.choice((0, 0, 1, 2)), first_be=0xF,
+                             last_be=0 if length == 1 else 0xF, prefixes=prefixes),
+                   code=0 if (config.tc_map >> tc) & 1 else 0x08)
+        fill_exact(stream, rng, config, stream.flit_end - stream.length)
     return stream
 
 
@@ -1016,6 +1083,39 @@ def check_case(name, stream, beats, checker, rule_enable, starts_range, open_end
         raise RuntimeError("case %s: %s" % (name, "; ".join(problems[:8])))
 
 
+def decoy_beat(beat):
+    flit_start, mask, data = beat
+    return flit_start, mask, data ^ DECOY_TC
+
+
+def check_decoys(name, beats, checker, config):
+    """The decoy ahead of each second flit changes nothing, and a gather from it would.
+
+    The testbench presents, ahead of beat 0 of every odd flit, that beat with
+    the TC of DW 0 inverted, which the real beat 0 then discards.
+    """
+    decoys = [index for index in range(len(beats)) if index % 4 == 2]
+    presented = []
+    for index, beat in enumerate(beats):
+        if index in decoys:
+            presented.append(decoy_beat(beat))
+        presented.append(beat)
+    with_decoys = run_model(presented, config)
+    for field in ("egress", "records", "reports"):
+        if getattr(with_decoys, field) != getattr(checker, field):
+            raise RuntimeError("case %s: %s differ with the decoys" % (name, field))
+    if with_decoys.frame_err_count != len(decoys):
+        raise RuntimeError("case %s: %d frame errors for %d decoys" % (
+            name, with_decoys.frame_err_count, len(decoys)))
+
+    taken = run_model([decoy_beat(beat) if index in decoys else beat
+                       for index, beat in enumerate(beats)], config)
+    changed = sum(a.code != b.code for a, b in zip(taken.all_tlps, checker.all_tlps))
+    if changed != len(decoys):
+        raise RuntimeError("case %s: decoys change %d verdicts, expected %d" % (
+            name, changed, len(decoys)))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -1043,6 +1143,9 @@ def build_cases():
         ("early",        early_stream(1717, WORKLOAD, model.LANES), WORKLOAD,    2717, None),
         ("mps128",       mps_stream(1515, MPS128),   MPS128,                     2515, None),
         ("mps512",       mps_stream(1616, MPS512),   MPS512,                     2616, None),
+        ("four",         counted_stream(1818, 400, (4,)), WORKLOAD,              2818, (4, 4)),
+        ("four_three",   counted_stream(1919, 160, FOUR_THREE), WORKLOAD,        2919, (3, 4)),
+        ("discard",      discard_stream(2020, 24),   WORKLOAD,                   3020, None),
     ]
 
 
@@ -1100,6 +1203,8 @@ def main():
         beats = beats_of(stream, rng)
         checker = run_model(beats, config)
         check_case(name, stream, beats, checker, config.ctrl & 0x1F, starts_range)
+        if name == "discard":
+            check_decoys(name, beats, checker, config)
         write_case(out / name, beats, checker, config)
         print_figures(name, checker, beats)
 

@@ -414,6 +414,69 @@ class LogTests(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Hold-buffer overflow
+# ----------------------------------------------------------------------------
+
+class OverflowTests(unittest.TestCase):
+
+    def test_flit_lost_when_complete(self):
+        checker = run([mrd32()])
+        data0, data1 = flit_beats(mrd32(MRD32_L1_TC1))
+        checker.beat(1, model.BEAT0_MASK, data0)
+        checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
+        self.assertEqual(len(checker.egress), 2)
+        self.assertEqual(checker.overflow_count, 1)
+        self.assertEqual(checker.frame_err_count, 0)
+        self.assertEqual(checker.tlp_count, 1)
+        self.assertEqual(checker.read_register(model.REG_STATUS), model.STATUS_OVERFLOW)
+
+        run([mrd32(MRD32_L2)], checker=checker)
+        self.assertEqual(len(checker.egress), 4)
+        self.assertEqual(checker.egress[2].data, flit_beats(mrd32(MRD32_L2))[0])
+        self.assertEqual(marks(checker, 1)["sop"], (0x1, 0))
+
+    def test_full_at_beat_0_only(self):
+        checker = model.TlpChecker()
+        data0, data1 = flit_beats(mrd32())
+        checker.beat(1, model.BEAT0_MASK, data0, hold_full=True)
+        checker.beat(0, model.BEAT1_MASK, data1)
+        self.assertEqual([beat.data for beat in checker.egress], [data0, data1])
+        self.assertEqual(checker.overflow_count, 0)
+        self.assertEqual(checker.read_register(model.REG_STATUS), 0)
+
+    def test_beats_that_complete_nothing(self):
+        checker = model.TlpChecker()
+        data0, data1 = flit_beats(mrd32())
+        checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
+        checker.beat(1, model.BEAT0_MASK, 0x5A5A)
+        checker.beat(1, model.BEAT0_MASK, data0, hold_full=True)
+        checker.beat(0, model.BEAT1_MASK, data1)
+        self.assertEqual((checker.overflow_count, checker.frame_err_count), (0, 2))
+        self.assertEqual([beat.data for beat in checker.egress], [data0, data1])
+
+    def test_bad_mask_lost_when_complete(self):
+        checker = model.TlpChecker()
+        data0, data1 = flit_beats(mrd32())
+        checker.beat(1, model.BEAT1_MASK, data0)
+        checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
+        self.assertEqual((checker.overflow_count, checker.frame_err_count), (1, 1))
+        self.assertEqual(checker.egress, [])
+
+    def test_counter_and_status_clear(self):
+        checker = model.TlpChecker()
+        for _ in range(3):
+            checker.beat(1, model.BEAT0_MASK, 0)
+            checker.beat(0, model.BEAT1_MASK, 0, hold_full=True)
+        self.assertEqual(checker.read_register(model.REG_OVERFLOW), 3)
+        checker.write_register(model.REG_OVERFLOW, 0xFFFFFFFF)
+        self.assertEqual(checker.read_register(model.REG_OVERFLOW), 0)
+        self.assertEqual(checker.read_register(model.REG_STATUS), model.STATUS_OVERFLOW)
+        checker.write_register(model.REG_STATUS, model.STATUS_OVERFLOW)
+        self.assertEqual(checker.read_register(model.REG_STATUS), 0)
+        self.assertEqual(checker.egress, [])
+
+
+# ----------------------------------------------------------------------------
 # Lanes and the drop queue
 # ----------------------------------------------------------------------------
 

@@ -348,8 +348,9 @@ class TlpChecker:
     Beats go in through beat(), register accesses through write_register()
     and read_register().  Egress beats, drop records and error reports are
     appended to lists in the order in which the block produces them.  The
-    drop queue is taken never to overflow and the hold buffer never to fill,
-    because both depend on timing.  TIMESTAMP and BACKLOG read 0.
+    drop queue is taken never to overflow, because that depends on timing.
+    The hold buffer is full only where the caller says so at a beat 1.
+    TIMESTAMP and BACKLOG read 0.
     """
 
     def __init__(self, ctrl=CTRL_RESET, tc_map=TC_MAP_RESET):
@@ -454,7 +455,13 @@ class TlpChecker:
     # Ingress
     # ------------------------------------------------------------------------
 
-    def beat(self, flit_start, mask, data):
+    def beat(self, flit_start, mask, data, hold_full=False):
+        """One ingress beat.
+
+        hold_full marks a beat taken while the hold buffer holds 64 flits.
+        A flit that the beat completes is then discarded, and on any other
+        beat the mark has no effect.
+        """
         if self.waiting_beat0 is None:
             if not flit_start:
                 self._frame_error()
@@ -471,6 +478,10 @@ class TlpChecker:
         self.waiting_beat0 = None
         if mask0 != BEAT0_MASK or mask != BEAT1_MASK:
             self._frame_error()
+        if hold_full:
+            self.overflow_count += 1
+            self.status_sticky |= STATUS_OVERFLOW
+            return
         self._accept_flit(data0, data)
 
     def flit(self, data0, data1):

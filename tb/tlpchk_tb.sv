@@ -1047,6 +1047,20 @@ module tlpchk_tb;
     append_built_flit(gap);
   endfunction
 
+  // NOP flit that the block discards, so no egress beat is expected for it
+  function automatic void append_lost_nop_flit(int gap);
+    logic [1023:0] data;
+    int          dw;
+    nop_serial = nop_serial + 1;
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int k = 0; k < 32; k++) begin
+        dw = 32 * beat + k;
+        data[32*k +: 32] = (dw < 59) ? 32'h0 : {8'hD0 + 8'(dw), 24'(nop_serial)};
+      end
+      add_stim({beat == 0, (beat == 0) ? MASK_BEAT0 : MASK_BEAT1, data}, -1, (beat == 0) ? gap : 0);
+    end
+  endfunction
+
   // Memory reads, 32-bit address, at DWs 0, 3, 6 and on, with NOPs after them
   function automatic logic [31:0] mrd_dw(int tlp, int word, int serial, int tc);
     case (word)
@@ -1353,6 +1367,7 @@ module tlpchk_tb;
     int last;
     int flits;
     int millicycles;
+    int turns = 0;
     latency_on      = 1'b1;
     latency_checked = 1'b1;
     run_case("workload", GAPS_NONE);
@@ -1369,6 +1384,29 @@ module tlpchk_tb;
     $display("FIGURE latency_cycles %0d", max_latency);
     if (millicycles > 2000) fail($sformatf("workload: %0d millicycles a flit, above 2000", millicycles));
     if (max_latency > LATENCY_LIMIT) fail($sformatf("workload: latency %0d cycles, above %0d", max_latency, LATENCY_LIMIT));
+
+    // R31: flits of four and three TLPs back to back, against the model
+    load_case("four_three");
+    configure(case_meta[4], case_meta[5]);
+    first = exp_count / 2;
+    append_case(0, int'(case_meta[0]), GAPS_NONE);
+    release_traffic();
+    check_all("four_three");
+    for (int flit = first + 1; flit < exp_count / 2; flit++) begin
+      if (flit_starts[flit - 1] == 4 && flit_starts[flit] == 3) turns++;
+    end
+    first = first + 20;
+    last  = exp_count / 2 - 20;
+    if (last - first < 100 || out_cycle[2 * last] < 0 || out_cycle[2 * first] < 0) begin
+      fail("four_three: too few flits left egress to measure the rate");
+      millicycles = 0;
+    end else begin
+      millicycles = 1000 * (out_cycle[2 * last] - out_cycle[2 * first]) / (last - first);
+    end
+    $display("four_three: %0d four-TLP flits followed by a three-TLP flit, %0d millicycles a flit, latency up to %0d cycles",
+             turns, millicycles, max_latency);
+    if (turns < 40) fail($sformatf("four_three: only %0d four-TLP flits followed by a three-TLP flit", turns));
+    if (millicycles > 2000) fail($sformatf("four_three: %0d millicycles a flit, above 2000", millicycles));
   endtask
 
   // Dense flits at full input rate: nothing lost, and egress back at line rate
@@ -1383,6 +1421,8 @@ module tlpchk_tb;
     int stop;
     int millicycles;
     int backlog     = 0;
+    int first_four;
+    int tail_latency;
     logic [31:0] data;
     bit          error;
     load_case("dense");
@@ -1445,13 +1485,60 @@ module tlpchk_tb;
              stim_limit - first_beat);
     if (backlog < 4) fail($sformatf("dense: BACKLOG read only up to %0d after six dense flits", backlog));
     if (start < 0) fail("dense: the backlog did not drain while line-rate traffic continued");
+
+    // R30: four-TLP flits at line rate, stalled 20 cycles after their 40th flit
+    load_case("four");
+    configure(case_meta[4], case_meta[5]);
+    first_beat = stim_count;
+    first_four = exp_count / 2;
+    append_case(0, int'(case_meta[0]), GAPS_LINE);
+    release_traffic();
+    while (stim_pos - first_beat < 80) @(negedge link_clk);
+    sched_level[0]  = 1'b0;
+    sched_length[0] = 20;
+    sched_level[1]  = 1'b1;
+    sched_length[1] = 1_000_000;
+    sched_count     = 2;
+    sched_pos       = 0;
+    sched_used      = 0;
+    ready_mode      = READY_SCHEDULE;
+    backlog = 0;
+    start   = -1;
+    while (stim_pos < stim_limit) begin
+      ahb_read(ADDR_BACKLOG, data, error);
+      if (error) fail("dense four: BACKLOG read answered ERROR");
+      if (int'(data) > backlog) backlog = int'(data);
+      if (backlog > 0 && data == 0 && start < 0) start = stim_pos - first_beat;
+    end
+    check_all("dense four");
+    ready_mode = READY_HIGH;
+
+    // Throughput back at line rate: the last 40 flits wait for no backlog
+    flits = exp_count / 2;
+    tail_latency = 0;
+    for (int beat = 2 * (flits - 40); beat < 2 * flits; beat++) begin
+      if (out_cycle[beat] - pres_cycle[beat] > tail_latency) tail_latency = out_cycle[beat] - pres_cycle[beat];
+    end
+    millicycles = 1000 * (out_cycle[2 * flits - 2] - out_cycle[2 * (first_four + 40)]) / (flits - first_four - 41);
+    $display("dense four: BACKLOG up to %0d after a 20-cycle stall, read 0 again at beat %0d of %0d, last 40 flits within %0d cycles, %0d millicycles a flit after the stall",
+             backlog, start, stim_limit - first_beat, tail_latency, millicycles);
+    if (backlog == 0) fail("dense four: no BACKLOG read after the 20-cycle stall");
+    if (start < 0) fail("dense four: BACKLOG did not return to 0 while line-rate traffic continued (section 6.4)");
+    else if (start > stim_limit - first_beat - 80) fail($sformatf("dense four: BACKLOG returned to 0 only at beat %0d", start));
+    if (tail_latency > LATENCY_LIMIT) fail($sformatf("dense four: last 40 flits took up to %0d cycles, above %0d (section 6.3)", tail_latency, LATENCY_LIMIT));
   endtask
 
-  // eg_ready low for one and two cycles on either beat, then stalls up to and past 96 beats
+  // eg_ready low for one and two cycles on either beat, stalls up to and past
+  // 96 beats, then releases between the beats of a flit
   task automatic run_stalls();
     int count = 0;
     int first_out;
     int first_flits;
+    int position;
+    int held_variants  = 0;
+    int empty_variants = 0;
+    logic [31:0] data;
+    bit          error;
     for (int step = 0; step < 20; step++) begin
       sched_level[count] = 1'b1; sched_length[count] = 4; count++;
       sched_level[count] = 1'b0; sched_length[count] = 1; count++;
@@ -1506,6 +1593,39 @@ module tlpchk_tb;
     $display("stalls: %0d flits outstanding at most behind a stalled egress", max_outstanding);
     if (max_outstanding != CREDIT_FLITS) fail($sformatf("stalls: %0d flits outstanding at most, expected %0d", max_outstanding, CREDIT_FLITS));
     stall_rule = 1'b1;
+
+    // R33: eg_ready rises 0 to 7 cycles after a beat 0 that found six to
+    // eight flits ahead of it, so that in some variant an entry frees before
+    // beat 1 arrives 8 cycles later
+    load_case("workload");
+    configure(case_meta[4], case_meta[5]);
+    position = stim_count;
+    append_case(0, int'(case_meta[0]), GAPS_NONE);
+    for (int variant = 0; variant < 24; variant++) begin
+      ready_mode = READY_LOW;
+      repeat (2) @(negedge link_clk);
+      stim_limit = position + 2 * (6 + variant % 3);
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (30) @(negedge link_clk);
+      ahb_read(ADDR_BACKLOG, data, error);
+      if (error) fail("stalls: BACKLOG read answered ERROR");
+      else if (data == 0) empty_variants++;
+      else held_variants++;
+      stim_limit = stim_limit + 1;
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (variant / 3) @(negedge link_clk);
+      ready_mode = READY_HIGH;
+      repeat (8 - variant / 3) @(negedge link_clk);
+      stim_limit = stim_limit + 1;
+      position   = stim_limit;
+      repeat (60) @(negedge link_clk);
+    end
+    $display("stalls: eg_ready raised between the beats of 24 flits, %0d of them behind flits in the hold buffer", held_variants);
+    if (held_variants == 0 || empty_variants == 0) begin
+      fail($sformatf("stalls: BACKLOG ahead of the beat 0 was 0 in %0d variants and above 0 in %0d, expected both", empty_variants, held_variants));
+    end
+    release_traffic();
+    check_all("stalls release between beats");
   endtask
 
   // Case beats up to meta word 9 leave egress with the stream inside a TLP.
@@ -1840,6 +1960,8 @@ module tlpchk_tb;
     int          report_stamp [64];
     bit          kept_tlp [19];
     string       kept_list;
+    int          overflow_first;
+    int          overflow_out;
 
     load_case("logfull");
     start_run(1'b1, 0, 0);
@@ -2065,7 +2187,10 @@ module tlpchk_tb;
     clear_link_model();
     ready_mode = READY_LOW;
     credit_off = 1'b1;
-    for (int flit = 0; flit < 90; flit++) append_nop_flit(0);
+    for (int flit = 0; flit < 90; flit++) begin
+      if (flit < HOLD_CAPACITY) append_nop_flit(0);
+      else append_lost_nop_flit(0);
+    end
     while (link_reset_edges > 0) @(negedge hclk);
     release_traffic();
     while (stim_pos < stim_limit) @(posedge link_clk);
@@ -2073,10 +2198,46 @@ module tlpchk_tb;
     check_read(ADDR_BACKLOG, 32'd64, "ahb: BACKLOG with the hold buffer full");
     check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY, "ahb: OVERFLOW_COUNT after ninety flits, 71 held");
     check_read(ADDR_STATUS, 32'h4, "ahb: STATUS after the overflow");
+
+    // R34: beat 0 taken with 64 flits held and one flit out before its beat
+    // 1. The flit completes with 63 held and is kept, and the flit behind it
+    // completes with 64 held and is discarded.
+    overflow_first = stim_count;
+    append_nop_flit(0);
+    append_lost_nop_flit(0);
+    stim_limit = overflow_first + 1;
+    while (stim_pos < stim_limit) @(negedge link_clk);
+    repeat (8) @(negedge link_clk);
+    overflow_out = out_count;
+    sched_level[0]  = 1'b1;
+    sched_length[0] = 2;
+    sched_level[1]  = 1'b0;
+    sched_length[1] = 1_000_000;
+    sched_count     = 2;
+    sched_pos       = 0;
+    sched_used      = 0;
+    ready_mode      = READY_SCHEDULE;
+    repeat (60) @(negedge link_clk);
+    if (out_count != overflow_out + 2) fail($sformatf("ahb: %0d beats left in two cycles of eg_ready, expected 2", out_count - overflow_out));
+    check_read(ADDR_BACKLOG, 32'd63, "ahb: BACKLOG after one flit left, beat 1 still to come");
+    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY, "ahb: OVERFLOW_COUNT after a beat 0 taken with 64 flits held (section 6.4)");
+    stim_limit = overflow_first + 2;
+    while (stim_pos < stim_limit) @(negedge link_clk);
+    repeat (20) @(negedge link_clk);
+    check_read(ADDR_BACKLOG, 32'd64, "ahb: BACKLOG after a flit completed with 63 held (section 6.4)");
+    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY, "ahb: OVERFLOW_COUNT after a flit completed with 63 held (section 6.4)");
+    check_read(ADDR_FRAME_ERR_COUNT, 32'h0, "ahb: FRAME_ERR_COUNT after the beat 1 of the kept flit (section 3.1)");
+    release_traffic();
+    while (stim_pos < stim_limit) @(negedge link_clk);
+    repeat (20) @(negedge link_clk);
+    check_read(ADDR_BACKLOG, 32'd64, "ahb: BACKLOG after the flit behind the kept one");
+    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY + 1, "ahb: OVERFLOW_COUNT after a flit completed with 64 held (section 6.4)");
     ready_mode = READY_HIGH;
     repeat (400) @(posedge link_clk);
-    if (out_count != 2 * HOLD_CAPACITY) fail($sformatf("ahb: %0d beats left after the overflow, expected %0d", out_count, 2 * HOLD_CAPACITY));
-    model_overflow  = 90 - HOLD_CAPACITY;
+    if (out_count != 2 * (HOLD_CAPACITY + 1)) begin
+      fail($sformatf("ahb: %0d beats left after the overflow, expected %0d", out_count, 2 * (HOLD_CAPACITY + 1)));
+    end
+    model_overflow  = 90 - HOLD_CAPACITY + 1;
     sticky_overflow = 1'b1;
     check_write(ADDR_STATUS, 32'h0000_0004, "ahb: STATUS clear OVERFLOW");
     check_write(ADDR_OVERFLOW_COUNT, 32'h0, "ahb: clear OVERFLOW_COUNT");
@@ -2084,12 +2245,19 @@ module tlpchk_tb;
     credit_off = 1'b0;
   endtask
 
-  // Sequence and mask errors injected around the frame case, with idle gaps and isolated flits
+  // Sequence and mask errors injected around the frame case, with idle gaps and
+  // isolated flits, then discarded beats 0 and runs of flit starts
   task automatic run_frame();
     int flits;
     int injected   = 0;
     int late_flits = 0;
     int first;
+    int run_start [2];
+    int waiting;
+    int waiting_out;
+    logic [1152:0] decoy;
+    logic [31:0]   data;
+    bit            error;
     load_case("frame");
     start_run(1'b0, case_meta[4], case_meta[5]);
     flits = int'(case_meta[0]) / 2;
@@ -2179,6 +2347,65 @@ module tlpchk_tb;
     release_traffic();
     check_all("sparse isolated");
     $display("frame: %0d beats of isolated flits checked against their latency, %0d of them early", exact_checked, early_beats);
+    r5_on = 1'b0;
+
+    // R33: the header DW0 of each even flit's last TLP is DW 0 of the next
+    // flit. A copy of that beat 0 with the TC inverted comes first and is
+    // discarded by the real one 0 to 7 cycles later, so a verdict from the
+    // copy would be wrong.
+    load_case("discard");
+    configure(case_meta[4], case_meta[5]);
+    flits    = int'(case_meta[0]) / 2;
+    injected = 0;
+    for (int flit = 0; flit < flits; flit++) begin
+      if (flit % 2 == 1) begin
+        decoy        = case_ingress[2 * flit][1152:0];
+        decoy[15:13] = ~decoy[15:13];
+        add_stim(decoy, -1, 0);
+        injected++;
+      end
+      first = stim_count;
+      append_case(2 * flit, 2, GAPS_NONE);
+      if (flit % 2 == 1) stim_gap[first] = (flit % 16) / 2;
+    end
+    model_frame  = model_frame + injected;
+    sticky_frame = 1'b1;
+    release_traffic();
+    check_all("discard");
+    $display("discard: %0d waiting headers whose next beat 0 was discarded by a new flit start", injected);
+
+    // R35: a run of 24 flit starts while flits wait in the hold buffer, with
+    // eg_ready raised as the run begins and then 12 cycles ahead of it
+    load_case("reset_a");
+    configure(case_meta[4], case_meta[5]);
+    waiting = exp_count;
+    append_case(0, 40, GAPS_NONE);
+    run_start[0] = stim_count;
+    for (int beat = 0; beat < 24; beat++) add_stim({1'b1, MASK_BEAT0, {32{32'hBAD0_3500 | 32'(beat)}}}, -1, 0);
+    append_case(40, 40, GAPS_NONE);
+    run_start[1] = stim_count;
+    for (int beat = 0; beat < 24; beat++) add_stim({1'b1, MASK_BEAT0, {32{32'hBAD1_3500 | 32'(beat)}}}, -1, 0);
+    append_case(80, int'(case_meta[0]) - 80, GAPS_NONE);
+    model_frame = model_frame + 48;
+    for (int round = 0; round < 2; round++) begin
+      ready_mode = READY_LOW;
+      stim_limit = run_start[round];
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (30) @(negedge link_clk);
+      ahb_read(ADDR_BACKLOG, data, error);
+      if (error || data == 0) fail($sformatf("frame: BACKLOG %0d (error %0d) ahead of run of starts %0d, expected flits waiting", data, error, round));
+      waiting_out = out_count;
+      waiting     = waiting + 40;
+      ready_mode  = READY_HIGH;
+      if (round == 1) repeat (12) @(negedge link_clk);
+      stim_limit = run_start[round] + 26;
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (200) @(negedge link_clk);
+      $display("frame: %0d flits waiting ahead of run of starts %0d, %0d beats out after it", data, round, out_count - waiting_out);
+      if (out_count < waiting) fail($sformatf("frame: %0d of %0d beats out after run of starts %0d (R35)", out_count, waiting, round));
+    end
+    release_traffic();
+    check_all("frame runs of starts");
   endtask
 
   // Long TLPs and late starts, then flits of many short TLPs at full rate
