@@ -13,7 +13,7 @@ The block is not signed off. The RTL is frozen at the state of commit 187c051 (r
 | Part | State |
 |---|---|
 | specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open, their revision (plan section 12) reviewed with R30 to R43 and not yet built |
-| reference model and generated cases | 23 model tests pass, the 18 committed cases equal the generator's output |
+| reference model and generated cases | 28 model tests pass, the 21 committed cases equal the generator's output |
 | RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst); three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
 | testbench | 12 runs, all pass; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
 | mutants | 23 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors need inputs that the decode never produces, a reset shorter than the specification allows, or only hold a clock-gate enable on |
