@@ -92,9 +92,10 @@ Detailed placement stopped on the window bands::
 
 A second trial held the whole front (every instance named ``u_extractor.`` or
 ``u_ingress.``) in one region west of the block and above its west part, up
-to x = 200 um. The netlist is flat, so only flops keep a unit's name, and the
-region took 1,919 um2 of cells while its whole area was taken from the rest
-of the design. Global placement stopped at once::
+to x = 200 um. The netlist is flat, so only flops keep a unit's name (13,649
+cells and 4,967 um2 of the front, counted on the floorplan database), while
+the region's whole area was taken from the rest of the design. Global
+placement stopped at once::
 
    [ERROR GPL-0301] Utilization 115.447 % exceeds 100%.
 
