@@ -101,14 +101,42 @@ placement stopped at once::
 
 The region was taken out again, and the branch keeps the bands.
 
-5 Result
+5 Front region with kept modules
+================================
+
+Run revision_trial_2 (branch ``hier``, commit on top of the revision) keeps
+the extractor and ingress as modules in synthesis (ORFS
+``SYNTH_KEEP_MODULES``), so that every one of their cells carries the unit's
+name with a slash after it. The counts on the floorplan database are listed
+below.
+
+===========================  ============  ==================
+Figure                       Flat          Two modules kept
+===========================  ============  ==================
+synthesized cells            146,769       147,656
+area with macros (um2)       33,950.7      34,057.2
+front cells by name          13,649        103,182
+front cell area (um2)        4,967         14,515
+===========================  ============  ==================
+
+The floorplan stage ran unchanged apart from the window and beat name
+prefixes. The front region then replaced the window bands and held every
+front cell, 48.9% of its 43,123 um2. Global placement of the two regions
+did not converge: the rest of the design reached an overflow of 0.17 while
+the front stood at 0.56, and then both diverged::
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+It was not run again, because the sign-off of run flow_pass_8 had the cores.
+
+6 Result
 ========
 
 The beat-wide data path and the moved block alone do not lower the cut
 demand, because the extractor's own flit-wide stages spread along the block.
-Its cells can be held together only where the netlist names them, so the
-next trial of R28 needs a netlist in which combinational cells keep their
-unit (hierarchical synthesis with the extractor kept as a module) or a
-front region sized from the unit's whole area. The R30 drain miss needs a
+Its cells can be held together only where the netlist names them. Keeping
+the extractor and ingress as modules names them all, and the next trial of
+R28 is a converged global placement of that front region (a smaller step
+bound, or a region sized from the cell area) and its cut count. The R30 drain miss needs a
 change of the read scheduling or more window capacity. Both are open, and
 the main line keeps the design of runs flow_pass_7 and flow_pass_8.
