@@ -127,7 +127,33 @@ the front stood at 0.56, and then both diverged::
 
    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
 
-It was not run again, because the sign-off of run flow_pass_8 had the cores.
+Run revision_trial_3 placed the same floorplan again with a smaller step
+bound for the placer (``GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02``). It
+ended at the snapshot of iteration 986 with an overflow of 0.247 (GPL-0999)
+and a WNS of -1,260.0 ps. Its cuts are listed below.
+
+==========  =====  ======  =====  =============================================
+Cut x (um)  Nets   Tracks  Ratio  Largest units at the cut
+==========  =====  ======  =====  =============================================
+60          3,856  12,247  0.31   scan 1,649, ingress port and beat data
+90          3,227  12,247  0.26   decode 1,057, beat data 690
+120         5,390  8,229   0.66   window, beat data, hold-buffer load
+150         7,660  12,247  0.63   window
+175         7,176  8,229   0.87   window
+200         4,087  12,247  0.33
+230         3,436  8,229   0.42
+260         4,734  12,607  0.38
+290         2,547  8,229   0.31
+==========  =====  ======  =====  =============================================
+
+West of the block the ratio fell from about 0.75 to 0.26 and 0.31, and east
+of the window it stays under 0.42. The window, though, sat in the part of the
+region above the block (its registers at x = 111 to 191 um), where the cuts
+over the macros read 0.63 to 0.87. The front holds 14,515 um2 of cells, two
+thirds of the block's cell area, and at the 56% placement density it needs
+about 26,000 um2, more than the 18,300 um2 west of the block at full height.
+A 240 um hold-buffer block and a full-height front of that size do not both
+fit in the 351 um width.
 
 6 Result
 ========
@@ -136,7 +162,10 @@ The beat-wide data path and the moved block alone do not lower the cut
 demand, because the extractor's own flit-wide stages spread along the block.
 Its cells can be held together only where the netlist names them. Keeping
 the extractor and ingress as modules names them all, and the next trial of
-R28 is a converged global placement of that front region (a smaller step
-bound, or a region sized from the cell area) and its cut count. The R30 drain miss needs a
+R28 moves the window out of the band above the block. That needs either a
+smaller front (the plan's front was sized for about 50,000 cells in all, and
+the extractor alone is now about 100,000) or a hold-buffer block that leaves
+the front more of the width, for example its columns split between the south
+edge and the north edge. The R30 drain miss needs a
 change of the read scheduling or more window capacity. Both are open, and
 the main line keeps the design of runs flow_pass_7 and flow_pass_8.

@@ -66,3 +66,4 @@ flow_pass_7,signoff,-976.8,,-440.8,,22313,39435
 revision_trial_1,synth,,,,,,33951
 revision_trial_1,global_place,-1087.8,-1588753.0,11.0,,,36802
 revision_trial_2,synth,,,,,,34057
+revision_trial_3,global_place,-1260.0,-888718.0,8.5,,,36911
