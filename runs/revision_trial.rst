@@ -128,7 +128,7 @@ the front stood at 0.56, and then both diverged::
    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
 
 Run revision_trial_3 placed the same floorplan again with a smaller step
-bound for the placer (``GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02``). It
+bound for the placer (``GLOBAL_PLACEMENT_ARGS="-max_phi_coef 1.02"`` on the make command line). It
 ended at the snapshot of iteration 986 with an overflow of 0.247 (GPL-0999)
 and a WNS of -1,260.0 ps. Its cuts are listed below.
 
@@ -164,7 +164,7 @@ Its cells can be held together only where the netlist names them. Keeping
 the extractor and ingress as modules names them all, and the next trial of
 R28 moves the window out of the band above the block. That needs either a
 smaller front (the plan's front was sized for about 50,000 cells in all, and
-the extractor alone is now about 100,000) or a hold-buffer block that leaves
+the extractor and ingress now hold about 103,000) or a hold-buffer block that leaves
 the front more of the width, for example its columns split between the south
 edge and the north edge. The R30 drain miss needs a
 change of the read scheduling or more window capacity. Both are open, and
