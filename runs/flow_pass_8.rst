@@ -65,7 +65,40 @@ typical-only views.
 3 Sign-off
 ==========
 
-SIGNOFF_TABLE
+``signoff run signoff/tlpchk.toml`` started at 19:17 after the own reports,
+on 14 cores. The groups that had ended when this record was written are
+listed below. The timing audit of the shift mode at SS was still running
+(single-threaded, over 30 minutes), and power, IR drop, macros, routing,
+antennas and the rest of the timing checks had not been printed.
+
+===========  ======  ==============================================================
+Group        State   Figure
+===========  ======  ==============================================================
+lock         pass
+design       pass
+size         pass
+structure    pass
+bench        pass    16 of 16, with the new R30 to R35 checks of commit 06d54d6 not
+                     yet in this commit
+placement    pass
+coverage     pass
+equiv        pass    compared with scan_en at 0
+crossings    pass
+gatesim      pass    24 of 24
+mutants      open    23 of 30 caught against 26
+drc          open    22,313 markers in the twelve rules of run flow_pass_7, with the
+                     same counts (M4.S.2 8,901, M4.AUX.3 4,679, M4.S.1 4,150)
+rtl          open    31 outputs, 12,151 register next states, 56 macro inputs
+lvs          open    2,169 shorts, VDD to VSS among them
+parasitics   pass
+electrical   open    slew 2.532 ns at clk_tap_egress/A at SS, 16,315 pins over
+slack        open    setup -976.8 ps at SS, hold -440.8 ps at FF, hold -650.9 ps in
+                     shift at SS, output setup -139.8 ps at SS
+corners      pass
+grid         pass
+===========  ======  ==============================================================
+
+Every failing group stands in signoff/pending, so these groups end OPEN.
 
 4 Register matching in the rtl check
 ====================================

@@ -67,3 +67,7 @@ revision_trial_1,synth,,,,,,33951
 revision_trial_1,global_place,-1087.8,-1588753.0,11.0,,,36802
 revision_trial_2,synth,,,,,,34057
 revision_trial_3,global_place,-1260.0,-888718.0,8.5,,,36911
+flow_pass_8,detail_place,-225.3,-98090.6,11.1,,,38191
+flow_pass_8,cts,-490.8,-267845.0,-71.5,,,39435
+flow_pass_8,global_route,-735.9,-780112.4,-250.6,363025,,39435
+flow_pass_8,signoff,-976.8,,-440.8,,22313,39435

@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze), which gave the same results again on the present commit. The flow figures come from passes on that RTL. Run flow_pass_4 rebuilt it from synthesis and repeated run flow_pass_3 exactly. Runs flow_pass_2, flow_pass_4 and flow_pass_5 stopped in detailed routing on DRT-0255 at macro pins, whose stubs stood 0.006 um off their M4 tracks inside the macros' obstruction (runs/flow_pass_5.rst). Run flow_pass_6 places every macro with an M4 and an M5 track through the middle of its pins, and went on to a routed database with 705,869 violations and a GDS, on which parts of the sign-off ran (runs/flow_pass_6.rst, section 4): with extracted parasitics, setup misses by 976.8 ps at SS and hold by 440.8 ps at FF, and the spine's tap inputs see a slew of 2.5 ns. Run flow_pass_7 rebuilt commit 8e93094 from a clean checkout with `make signoff`, repeated run flow_pass_6 exactly, and ran the sign-off on its GDS (runs/flow_pass_7.rst): lock, design, size, structure, bench, coverage, equiv, placement, gatesim, grid, power, crossings, IR drop, parasitics, corners and macros pass, while mutants, rtl, DRC, LVS, electrical and slack fail. Its routing group and the project's own scripts had not ended when the session that ran it ended. The state of each part is listed here.
+The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze) and again from run flow_pass_8. Run flow_pass_8 rebuilt commit ac1e4ae from a clean checkout with `make signoff` in 2 h 48 min to the GDS, repeated runs flow_pass_6 and flow_pass_7 exactly (global route overflow 363,025 tracks, 705,869 detailed-route violations), and ran the project's own reports and then the sign-off on the routed database (runs/flow_pass_8.rst). The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. In the sign-off, lock, design, size, structure, bench, placement, coverage, equiv, crossings, gatesim, parasitics, corners and grid pass, and mutants, rtl, DRC, LVS, electrical and slack fail with the figures of run flow_pass_7. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to global placement on a side branch (runs/revision_trial.rst). It did not yet lower the cut demand over the block, and the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
@@ -21,8 +21,8 @@ The block is not signed off. The RTL is frozen at the state of commit 187c051 (r
 | floorplan | macros, pins, keep-out, grid, routing layers, clock trunk and regional gates placed by script, with soft blockages over the hold-buffer channels and east of the block; every macro pin on its M4 and M5 tracks, held by the pin track check and its self-test in CI |
 | placement at 941.176 ps | -198.3 ps after detailed placement and setup repair (run congestion_3), -225.3 ps on the present floorplan (run flow_pass_6), against about -47 ps (open) |
 | scan | every flop a scan flop, 15 `link_clk` chains and one `hclk` chain stitched in the flow |
-| clock tree | trees below the trunk balanced to a skew of 47.0 ps at SS, 110.7 ps (`link_clk`) and 160.3 ps (`scan_clk`) at FF; insertion 802.3 ps at SS against 350 ps; regional gate enables to -286.0 ps at SS (open, estimates of run flow_pass_6 after the clock stage) |
-| routing | run flow_pass_6 routed globally with 363,025 tracks of overflow in the front logic and at the channel mouths; its detailed route passed every macro pin and ended with 705,869 violations, mostly shorts from that overflow; fill, final report and GDS ran (runs/flow_pass_6.rst, picture runs/layout_route_pass_6.png) (open) |
+| clock tree | on the routed database of run flow_pass_8, insertion 1,542.5 ps at SS against 350 ps, skew 443.8 ps (`link_clk`) and 753.3 ps (`scan_clk`) at SS, regional gate enables to -712.1 ps at SS; the trunk and trees run through the overflow (open, estimates) |
+| routing | runs flow_pass_6 to flow_pass_8 routed globally with 363,025 tracks of overflow in the front logic and at the channel mouths; the detailed route passed every macro pin and ended with 705,869 violations, mostly shorts from that overflow; fill, final report and GDS ran (runs/flow_pass_6.rst, runs/flow_pass_8.rst, picture runs/layout_route_pass_6.png) (open) |
 
 Each open item stands in signoff/pending with its figure.
 
@@ -36,15 +36,15 @@ The targets of the specification are listed below against the measured figures, 
 | ingress to egress without stall | 14 cycles | 12 | bench `test=workload` |
 | egress gap after dense flits | 8 cycles | 0 | bench `test=dense` |
 | placed WNS at SS | about -47 ps | -198.3 ps (best), -225.3 ps on the present floorplan | flow_congestion_3, flow_pass_6 |
-| start utilization | 48% | 47.96% (die 349.218 x 218.430 um) | flow_pass_6, `make cell-report` |
+| start utilization | 48% | 47.96% (die 349.218 x 218.430 um) | flow_pass_8, `make cell-report` |
 | synthesized cells | 150,000 (size check), plan 50,000 | 142,224 | flow_pass_1 |
-| SLVT share | 28% of cells | 15.45% after the clock stage | flow_pass_6, `make cell-report` |
-| hold buffers | 8% of cell area | 1.97% after the clock stage, hold still -71.5 ps at FF | flow_pass_6, `make cell-report` |
-| insertion delay, link_clk and scan_clk | 350 ps | 802.3 ps at SS and 630.3 ps at FF, estimates | flow_pass_6, `make clock-report` |
-| skew, link_clk and scan_clk | 80 ps | 47.0 ps at SS for both, 110.7 ps (link_clk) and 160.3 ps (scan_clk) at FF, estimates | flow_pass_6, `make clock-report` |
-| buffer levels to a regional gate | 2 | 2 | flow_pass_6, `make clock-report` |
-| link_clk flops behind a regional gate | 85% | 94.1% | flow_pass_6, `make clock-report` |
-| gate enable setup | met | regional gates to -286.0 ps at SS (flow_pass_6), local extractor gates to -482.4 ps (flow_pass_1), estimates | flow_pass_1, flow_pass_6 |
+| SLVT share | 28% of cells | 15.45% on the routed database | flow_pass_8, `make cell-report` |
+| hold buffers | 8% of cell area | 1.97% on the routed database, hold still -440.8 ps at FF | flow_pass_8, `make cell-report` |
+| insertion delay, link_clk and scan_clk | 350 ps | 1,542.5 ps at SS and 1,300.1 ps at FF, routed, estimates | flow_pass_8, `make clock-report` |
+| skew, link_clk and scan_clk | 80 ps | link_clk 443.8 ps at SS and 491.4 ps at FF, scan_clk 753.3 ps and 830.7 ps, routed, estimates | flow_pass_8, `make clock-report` |
+| buffer levels to a regional gate | 2 | 2 | flow_pass_8, `make clock-report` |
+| link_clk flops behind a regional gate | 85% | 94.1% | flow_pass_8, `make clock-report` |
+| gate enable setup | met | regional gates to -712.1 ps at SS and -248.2 ps at FF (flow_pass_8), local extractor gates to -482.4 ps (flow_pass_1), estimates | flow_pass_1, flow_pass_8 |
 | static IR drop per rail | 3% | VDD 1.45%, VSS 1.55% at SS, estimates | flow_pass_7, sign-off ir |
 | line coverage, branch coverage | 90% | 99.6%, 99.7% | function_freeze |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 23, 18 | function_freeze |
