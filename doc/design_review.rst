@@ -157,7 +157,10 @@ revised plan (plan section 12) was reviewed as section 6 describes, and both
 stay open until the next pass has built it. A first build of the revision to
 global placement (runs/revision_trial.rst) did not lower the cut demand,
 because the extractor's own stages spread along the block, and its bench
-missed the R30 drain check.
+missed the R30 drain check. With the extractor kept as a module and held in
+a front region, the cuts west of the block fell to 0.26 and 0.31, while the
+window, for which the west part had no room, raised the cuts over the block
+to 0.87.
 
 =====  ===============================================  ========  ==========================================  ================================
 ID     Failing case                                     Severity  Fix                                         Cover

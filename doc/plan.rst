@@ -728,4 +728,10 @@ It did not lower the cut demand, because only the window was held west and
 the scan tables and the walk spread east along the block, and its dense run
 missed the R30 drain after a stall in a stream of four-TLP flits. The main
 line keeps the design of sections 1 to 11 until a build of this section
-passes the bench and lowers the cut ratios.
+passes the bench and lowers the cut ratios. Two more trials kept the
+extractor and ingress as modules in synthesis, so that a region could hold
+all their cells. West of the block the cut ratios then fell to 0.26 and
+0.31, but the front's 14,515 um2 of cells did not fit west of the block, and
+the window sat above the block, where the cuts read 0.63 to 0.87. The floor
+plan of section 12.4 therefore needs a smaller front or more of the width
+for it.

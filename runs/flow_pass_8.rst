@@ -78,8 +78,8 @@ lock         pass
 design       pass
 size         pass
 structure    pass
-bench        pass    16 of 16, with the new R30 to R35 checks of commit 06d54d6 not
-                     yet in this commit
+bench        pass    16 of 16 on the bench of commit ac1e4ae; the checks added
+                     later in commit 06d54d6 pass on the same RTL
 placement    pass
 coverage     pass
 equiv        pass    compared with scan_en at 0
