@@ -66,10 +66,11 @@ typical-only views.
 ==========
 
 ``signoff run signoff/tlpchk.toml`` started at 19:17 after the own reports,
-on 14 cores. The groups that had ended when this record was written are
-listed below. The timing audit of the shift mode at SS was still running
-(single-threaded, over 30 minutes), and power, IR drop, macros, routing,
-antennas and the rest of the timing checks had not been printed.
+on 14 cores. The groups that had ended at 21:33, 2 h 16 min later, are
+listed below. The timing audit of the shift mode at SS took about 80 minutes
+on one thread, and the audit of the functional mode at SS was still running
+then. IR drop, macros, routing, antennas and the checks that follow the
+audits had not been printed.
 
 ===========  ======  ==============================================================
 Group        State   Figure
@@ -96,6 +97,7 @@ slack        open    setup -976.8 ps at SS, hold -440.8 ps at FF, hold -650.9 ps
                      shift at SS, output setup -139.8 ps at SS
 corners      pass
 grid         pass
+power        pass    estimate (macros from their stated powers)
 ===========  ======  ==============================================================
 
 Every failing group stands in signoff/pending, so these groups end OPEN.
