@@ -67,10 +67,9 @@ typical-only views.
 
 ``signoff run signoff/tlpchk.toml`` started at 19:17 after the own reports,
 on 14 cores. The groups that had ended at 21:33, 2 h 16 min later, are
-listed below. The timing audit of the shift mode at SS took about 80 minutes
-on one thread, and the audit of the functional mode at SS was still running
-then. IR drop, macros, routing, antennas and the checks that follow the
-audits had not been printed.
+listed below, with the groups that ended after the timing audits (about 80
+minutes each on one thread) at 22:46. IR drop, routing, antennas and the
+project checks had not been printed by then.
 
 ===========  ======  ==============================================================
 Group        State   Figure
@@ -98,9 +97,17 @@ slack        open    setup -976.8 ps at SS, hold -440.8 ps at FF, hold -650.9 ps
 corners      pass
 grid         pass
 power        pass    estimate (macros from their stated powers)
+exceptions   pass
+constrained  pass
+clocks       fail    port skew 191.8 ps on link_clk at SS against 47.1 ps (1,885 of
+                     3,041 port registers), 503.3 ps on scan_clk; clock pin slew
+                     187.0 ps at TT against 60 ps (41 pins)
+sdc          pass
+macros       pass
 ===========  ======  ==============================================================
 
-Every failing group stands in signoff/pending, so these groups end OPEN.
+Every failing group but clocks stood in signoff/pending. The clocks group was
+first judged in this run, and its row was added afterwards.
 
 4 Register matching in the rtl check
 ====================================
