@@ -68,8 +68,9 @@ typical-only views.
 ``signoff run signoff/tlpchk.toml`` started at 19:17 after the own reports,
 on 14 cores. The groups that had ended at 21:33, 2 h 16 min later, are
 listed below, with the groups that ended after the timing audits (about 80
-minutes each on one thread) at 22:46. IR drop, routing, antennas and the
-project checks had not been printed by then.
+minutes each on one thread) at 22:46, and IR drop at 22:53. The routing
+check was at its tile 21 at 23:07, and routing, antennas and the project
+checks after it had not ended when this record was last written.
 
 ===========  ======  ==============================================================
 Group        State   Figure
@@ -104,6 +105,7 @@ clocks       fail    port skew 191.8 ps on link_clk at SS against 47.1 ps (1,885
                      187.0 ps at TT against 60 ps (41 pins)
 sdc          pass
 macros       pass
+ir           pass    static drop at SS within 3% on both rails, estimates
 ===========  ======  ==============================================================
 
 Every failing group but clocks stood in signoff/pending. The clocks group was

@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze) and again from run flow_pass_8. Run flow_pass_8 rebuilt commit ac1e4ae from a clean checkout with `make signoff` in 2 h 48 min to the GDS, repeated runs flow_pass_6 and flow_pass_7 exactly (global route overflow 363,025 tracks, 705,869 detailed-route violations), and ran the project's own reports and then the sign-off on the routed database (runs/flow_pass_8.rst). The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. In the sign-off, lock, design, size, structure, bench, placement, coverage, equiv, crossings, gatesim, parasitics, corners, grid and power pass, and mutants, rtl, DRC, LVS, electrical and slack fail with the figures of run flow_pass_7, and the timing audit, IR drop, macros, routing and antenna groups had not ended when this status was written. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to global placement on a side branch (runs/revision_trial.rst). It did not yet lower the cut demand over the block, and the main line keeps the design of sections 1 to 11. The state of each part is listed here.
+The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze) and again from run flow_pass_8. Run flow_pass_8 rebuilt commit ac1e4ae from a clean checkout with `make signoff` in 2 h 48 min to the GDS, repeated runs flow_pass_6 and flow_pass_7 exactly (global route overflow 363,025 tracks, 705,869 detailed-route violations), and ran the project's own reports and then the sign-off on the routed database (runs/flow_pass_8.rst). The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. In the sign-off, lock, design, size, structure, bench, placement, coverage, equiv, crossings, gatesim, parasitics, corners, grid, power, IR drop, exceptions, constrained, sdc and macros pass, and mutants, rtl, DRC, LVS, electrical and slack fail with the figures of run flow_pass_7, and clocks fails on port skew (191.8 ps against 47.1 ps) and clock pin slew; the routing and antenna groups had not ended when this status was written. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to global placement on a side branch (runs/revision_trial.rst). It did not yet lower the cut demand over the block, and the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
