@@ -1528,10 +1528,27 @@ module tlpchk_tb;
     if (tail_latency > LATENCY_LIMIT) fail($sformatf("dense four: last 40 flits took up to %0d cycles, above %0d (section 6.3)", tail_latency, LATENCY_LIMIT));
   endtask
 
+  // First flit start at or after entry first that the flit before it does
+  // not wait for, with its next STALL_BEATS beats within the header credits
+  function automatic int stall_start_beat(int first);
+    int headers;
+    for (int beat = first; beat + STALL_BEATS <= stim_count; beat++) begin
+      if (!stim_beat[beat][1152]) continue;
+      if (beat > 0 && stim_index[beat - 1] >= 0 && flit_wait[stim_index[beat - 1] / 2]) continue;
+      headers = 0;
+      for (int ahead = beat; ahead < beat + STALL_BEATS; ahead++) headers += stim_headers[ahead];
+      if (headers <= HEADER_CREDITS) return beat;
+    end
+    fail($sformatf("stalls: no flit from beat %0d of %s starts %0d beats within %0d header credits", first, case_name,
+                   STALL_BEATS, HEADER_CREDITS));
+    return first;
+  endfunction
+
   // eg_ready low for one and two cycles on either beat, stalls up to and past
   // 96 beats, then releases between the beats of a flit
   task automatic run_stalls();
     int count = 0;
+    int stall_beat;
     int first_out;
     int first_flits;
     int position;
@@ -1547,10 +1564,9 @@ module tlpchk_tb;
       sched_level[count] = 1'b1; sched_length[count] = 5 + (step % 2); count++;
       sched_level[count] = 1'b0; sched_length[count] = 2; count++;
     end
-    sched_level[count] = 1'b1; sched_length[count] = 40;  count++;
-    sched_level[count] = 1'b0; sched_length[count] = 110; count++;
-    sched_level[count] = 1'b1; sched_length[count] = 160; count++;
-    sched_level[count] = 1'b0; sched_length[count] = 140; count++;
+    sched_level[count]  = 1'b1;
+    sched_length[count] = 1_000_000;
+    count++;
     sched_count     = count;
     sched_pos       = 0;
     sched_used      = 0;
@@ -1558,7 +1574,30 @@ module tlpchk_tb;
     ready_mode      = READY_SCHEDULE;
     input_pct       = 50;
     stall_full_rate = 1'b1;
-    run_case("stalls", GAPS_NONE);
+    load_case("stalls");
+    start_run(1'b0, case_meta[4], case_meta[5]);
+    append_case(0, int'(case_meta[0]), GAPS_NONE);
+    release_traffic();
+
+    // Long stalls
+    // The case is held at a flit boundary until every beat has left, because
+    // header credits still out at the stall would stop arrivals short of 96.
+    while (sched_pos < count - 1) @(negedge link_clk);
+    stall_beat = stall_start_beat(stim_pos);
+    stim_limit = stall_beat;
+    while (stim_pos < stall_beat || out_count < stall_beat) @(negedge link_clk);
+    sched_level[0]  = 1'b0;
+    sched_length[0] = 110;
+    sched_level[1]  = 1'b1;
+    sched_length[1] = 160;
+    sched_level[2]  = 1'b0;
+    sched_length[2] = 140;
+    sched_count     = 3;
+    sched_pos       = 0;
+    sched_used      = 0;
+    ready_mode      = READY_SCHEDULE;
+    release_traffic();
+    check_all("stalls");
     for (int length = 0; length < 2; length++) begin
       for (int position = 0; position < 2; position++) begin
         if (!stall_seen[length][position]) fail($sformatf("stalls: no %0d-cycle stall on beat %0d", length + 1, position));
