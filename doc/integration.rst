@@ -36,7 +36,7 @@ layer's completion timeout recovers it.
 3 Credits
 =========
 
-The block neither stalls ingress nor buffers b  eyond its hold buffer, so the
+The block neither stalls ingress nor buffers beyond its hold buffer, so the
 port must advertise credits within the bounds below.
 
 ==============================  ==============  =================================================
