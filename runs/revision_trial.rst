@@ -155,8 +155,8 @@ about 26,000 um2, more than the 18,300 um2 west of the block at full height.
 A 240 um hold-buffer block and a full-height front of that size do not both
 fit in the 351 um width.
 
-6 Result
-========
+6 Result of the first trials
+============================
 
 The beat-wide data path and the moved block alone do not lower the cut
 demand, because the extractor's own flit-wide stages spread along the block.
@@ -169,3 +169,118 @@ the front more of the width, for example its columns split between the south
 edge and the north edge. The R30 drain miss needs a
 change of the read scheduling or more window capacity. Both are open, and
 the main line keeps the design of runs flow_pass_7 and flow_pass_8.
+
+7 Read slot at an idle input cycle
+==================================
+
+The R30 drain miss of section 2 lay in the hold-buffer read scheduling
+(``tlpchk_hold_buffer``). At line rate set 0 can be read only in a cycle in
+which set 1 is written, and set 1 only in one in which set 0 is written, so
+an idle input cycle gives the only spare read slot. The scheduler gave that
+slot to set 1 every time. A set 0 read for the next flit was never taken as
+sure there, because a set 0 read was already in flight and the free count
+ignored the front flit that leaves before the new read lands. Set 1 then
+read the flit whose set 0 had just been read, and in the next cycle, a set 0
+write, set 1 had nothing left to read, so that slot was lost. Set 0 never
+ran a flit ahead, the fourth window entry stayed empty, and the walk missed
+one cycle in seventeen.
+
+Commit 1b6dc09 on branch ``revision`` lets an unsure set 0 read go first
+when both sets are free and set 1 is exactly one flit behind, and a new flag
+keeps set 1 from being passed over twice in a row. The spare slots then
+serve the two sets in turn. The bench results on the branch are listed
+below (``signoff run --only design,bench``).
+
+=======================================================  ============  ==========
+Figure                                                   Before        After
+=======================================================  ============  ==========
+bench runs passed                                        11 of 12      12 of 12
+dense four, ``BACKLOG`` back to 0 (beat, limit 720)      never         375
+dense four, latency of the last 40 flits (cycles)        29            12
+dense drain of R16, ``BACKLOG`` back to 0 (beat of 996)  700           490
+workload, millicycles a flit and latency                 2,000 and 12  2,000 and 12
+=======================================================  ============  ==========
+
+The dense run also passed for seeds 2 to 9, and stalls of 5 to 31 cycles
+placed at other beats drained. A 47-cycle stall left a backlog of 21 flits
+that did not drain within the case's 800 beats. The timing of the added
+pointer compare was not checked. The flag ``set1_passed`` changes no run of
+the bench, so no run reaches the case that it covers.
+
+8 Four columns at the east edge
+===============================
+
+Runs revision_trial_A and revision_trial_C (branch ``east``, on top of the
+kept-module trial, not on the main line) take the hold-buffer block down to
+its four columns, 205.5 um with their channels, and move the log header
+macro out of the row. They differ as listed below.
+
+================  ==============================  ==============================
+Item              revision_trial_A                revision_trial_C
+================  ==============================  ==============================
+columns           x 144.3 to 349.9 um, at the     x 124.5 to 330.0 um, with the
+                  core's east edge                20 um strip east of them
+log header        mirrored in the north-west      on the last column, above set
+                  corner, its pins east on a      1, on that column's channel
+                  channel of its own
+egress pins       east edge above the block       whole east edge below the
+                                                  keep-out
+front region      x 1.35 to 142.3 um, full        x 1.35 to 122.5 um, full
+                  height, 30,606 um2              height, 26,291 um2
+================  ==============================  ==============================
+
+Global placement of the front region diverged at the stock step bound
+(GPL-0307), as in run revision_trial_2, and converged with
+``-max_phi_coef 1.02`` in both, the front ending at an overflow of 0.0999.
+Without a region (the same floorplan as A) the lanes and the log went to the
+west edge, the window spread from x = 34 to 282 um, and the cut at x = 170 um
+read 1.07.
+
+The cut ratios of scripts/cut_demand.py on each global placement are listed
+below, with the track capacity of plan section 12.4.
+
+==========  ==================  ==================
+Cut x (um)  revision_trial_A    revision_trial_C
+==========  ==================  ==================
+40          0.28                0.30
+60          0.34                0.33
+90          0.56                0.68
+120         0.72                0.53
+142         0.48                0.40
+170         0.54                0.64
+200         0.37                0.53
+230         0.54                0.29
+260         0.37                0.53
+290         0.35                0.24
+320         0.27                0.23
+==========  ==================  ==================
+
+Every ratio is under 0.75, against 0.75 to 0.81 west of the middle on pass
+6. The highest stand inside the front, where the window (x = 70 to 137 um in
+A) meets the decode, the gather and the beat registers. A first trial that
+stood the log header on the first column read 1.08 at its wall (x = 175 um),
+so the header left the middle of the row.
+
+Each global placement was also routed globally by scripts/congestion_study.tcl
+(the flow's layers and adjustment, three congestion iterations, four
+threads), as was the global placement of run flow_pass_8. The results are
+listed below.
+
+================  ===========  ======  ======  ======  ======  ======  ======  =========
+Placement         Overflow     M2      M3      M4      M5      M6      M7      Wire (mm)
+================  ===========  ======  ======  ======  ======  ======  ======  =========
+flow_pass_8       246,754      81,898  2,717   89,069  2,589   69,000  1,481   3,963
+revision_trial_A  118,287      30,594  23,457  23,850  14,662  17,912  7,812   4,136
+revision_trial_C  175,119      30,993  60,968  31,252  26,143  14,489  11,274  4,131
+================  ===========  ======  ======  ======  ======  ======  ======  =========
+
+Trial A halves the overflow of the main line, and the east-west layers fall
+to about a third. What is left is the front's own density. In trial A the
+worst 25 um bins lie round the log header in the north-west corner (up to
+4,917 tracks a bin, which the log's header nets and the front cells beside
+the macro share) and round the window (x = 100 to 125 um, with the move,
+load and beat buses). In trial C the front is 19 um narrower, its density
+rises, and the vertical layers overflow (M3 60,968) in the middle of the
+front. The same study on the legal placement of run flow_pass_8
+(3_place.odb) gave 302,607, so a global placement reads lower than a legal
+one.

@@ -71,3 +71,10 @@ flow_pass_8,detail_place,-225.3,-98090.6,11.1,,,38191
 flow_pass_8,cts,-490.8,-267845.0,-71.5,,,39435
 flow_pass_8,global_route,-735.9,-780112.4,-250.6,363025,,39435
 flow_pass_8,signoff,-976.8,,-440.8,,22313,39435
+flow_pass_8_study_gp,global_route,,,,246754,,
+flow_pass_8_study,global_route,,,,302607,,
+revision_trial_A,global_place,-1081.4,-765508.7,11.1,,,36879
+revision_trial_A_study_gp,global_route,,,,118287,,
+revision_trial_B,global_place,-1035.8,-1400590.7,11.1,,,36879
+revision_trial_C,global_place,-877.5,-687133.3,11.1,,,36911
+revision_trial_C_study_gp,global_route,,,,175119,,
