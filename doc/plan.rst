@@ -735,3 +735,13 @@ all their cells. West of the block the cut ratios then fell to 0.26 and
 the window sat above the block, where the cuts read 0.63 to 0.87. The floor
 plan of section 12.4 therefore needs a smaller front or more of the width
 for it.
+
+Two later trials met the R30 drain with a change of the read scheduling (a
+spare read slot serves set 0 when set 1 is one flit behind) and gave the
+front more of the width: the row holds only the four columns, at the core's
+east edge, and the log header stands mirrored in the north-west corner. The
+front region is then the core west of the block at full height, 141 um wide.
+Every cut ratio fell under 0.75, and the study route of the legal placement
+halved the overflow of the main line (154,017 against 302,607 tracks), while
+setup after placement and repair was 117 ps worse (-342.1 ps). The front
+must still shrink before this floor plan routes.

@@ -284,3 +284,52 @@ rises, and the vertical layers overflow (M3 60,968) in the middle of the
 front. The same study on the legal placement of run flow_pass_8
 (3_place.odb) gave 302,607, so a global placement reads lower than a legal
 one.
+
+9 Legal placement of trial A
+============================
+
+Trial A was then taken through ``make place`` (resize, detailed placement
+and setup repair) at four threads. The resizer's and the setup repair's new
+buffers join no group, so the legalizer had to move every one that stood
+inside the front region out of it, and 3,765 and then 166 cells found no
+site (DPL-0036). A hook before detailed placement (flow/tlpchk/region_join.tcl
+on the branch) now adds each such buffer to the group of the region that
+holds it, and the same is done before the legalization that follows the
+setup repair. A front region whose east edge lay off the site grid also
+left 83 cells straddling it (DPL-0008), so that edge now ends on a site.
+The legal placement is pictured in runs/layout_trial_a.png, and its
+figures are listed below against run flow_pass_8.
+
+==================================  ===============  ==================
+Figure                              flow_pass_8      revision_trial_A
+==================================  ===============  ==================
+WNS after placement and repair      -225.3 ps        -342.1 ps
+TNS                                 -98,090.6 ps     -212,707.0 ps
+cells                               (flow)           168,534
+utilization after placement         (flow)           51.3%
+study route overflow (3_place)      302,607          154,017
+study route wire                    4,052 mm         4,393 mm
+==================================  ===============  ==================
+
+The study route of the legal placement again halves the main line's, with
+about a third of the east-west overflow (M2 35,591, M4 34,051, M6 21,189)
+and more on the vertical layers (M3 34,871, M5 19,770). Setup is 117 ps
+worse. Its worst paths are the walk's own loop (``first_flag`` to
+``carry_count``, 24 levels, -342.1 ps), the scan table into the walk
+(19 levels) and two paths of the revised read scheduling from the walk's
+group valid flags into the hold-buffer read issue (25 levels, -314.2 ps),
+which the main line does not have. The RTL of the trial is that of branch
+``revision`` before the read-slot change of section 7, so the two setups do
+not compare the floor plans alone.
+
+10 Result
+=========
+
+Four columns at the east edge with the log header out of the row give the
+front the room that section 6 asked for, and every cut ratio is then under
+0.75. The global route of the study halves but stays near 120,000 to 154,000
+tracks of overflow, now spread over the front's own layers, and setup after
+placement is worse. Neither figure is near a routable block or the placed
+target, so the floor plan alone does not close R28: the front must also
+shrink, mainly the window (8,903 registers in trial A) and the walk and scan
+loops. The main line keeps the design of runs flow_pass_7 to flow_pass_9.

@@ -78,3 +78,5 @@ revision_trial_A_study_gp,global_route,,,,118287,,
 revision_trial_B,global_place,-1035.8,-1400590.7,11.1,,,36879
 revision_trial_C,global_place,-877.5,-687133.3,11.1,,,36911
 revision_trial_C_study_gp,global_route,,,,175119,,
+revision_trial_A,detail_place,-342.1,-212707.0,11.1,,,38845
+revision_trial_A_study,global_route,,,,154017,,
