@@ -305,8 +305,8 @@ Figure                              flow_pass_8      revision_trial_A
 ==================================  ===============  ==================
 WNS after placement and repair      -225.3 ps        -342.1 ps
 TNS                                 -98,090.6 ps     -212,707.0 ps
-cells                               (flow)           168,534
-utilization after placement         (flow)           51.3%
+cells                               164,510          168,534
+utilization after placement         51.1%            51.3%
 study route overflow (3_place)      302,607          154,017
 study route wire                    4,052 mm         4,393 mm
 ==================================  ===============  ==================
