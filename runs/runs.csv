@@ -80,3 +80,4 @@ revision_trial_C,global_place,-877.5,-687133.3,11.1,,,36911
 revision_trial_C_study_gp,global_route,,,,175119,,
 revision_trial_A,detail_place,-342.1,-212707.0,11.1,,,38845
 revision_trial_A_study,global_route,,,,154017,,
+flow_pass_9,signoff,-976.8,,-666.5,,22313,39435

@@ -8,21 +8,21 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst), and the bench, coverage and mutant figures come from the sign-off's function run on it (run function_freeze) and again from run flow_pass_8. Run flow_pass_8 rebuilt commit ac1e4ae from a clean checkout with `make signoff` in 2 h 48 min to the GDS, repeated runs flow_pass_6 and flow_pass_7 exactly (global route overflow 363,025 tracks, 705,869 detailed-route violations), and ran the project's own reports and then the sign-off on the routed database (runs/flow_pass_8.rst). The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. In the sign-off, lock, design, size, structure, bench, placement, coverage, equiv, crossings, gatesim, parasitics, corners, grid, power, IR drop, exceptions, constrained, sdc and macros pass, and mutants, rtl, DRC, LVS, electrical and slack fail with the figures of run flow_pass_7, and clocks fails on port skew (191.8 ps against 47.1 ps) and clock pin slew; the routing and antenna groups had not ended when this status was written. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to global placement on a side branch (runs/revision_trial.rst). It did not yet lower the cut demand over the block, and the main line keeps the design of sections 1 to 11. The state of each part is listed here.
+The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst). Run flow_pass_8 rebuilt commit ac1e4ae from a clean checkout with `make signoff` in 2 h 48 min to the GDS and repeated runs flow_pass_6 and flow_pass_7 exactly (global route overflow 363,025 tracks, 705,869 detailed-route violations). Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the same stage cache (every flow stage kept by its content hash), ran the own reports and the whole sign-off on that routed database and gave the first complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open, each with its figure in signoff/pending. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst): its read scheduling now meets the R30 drain (12 of 12 runs), and a floor plan with four columns at the east edge halves the study route overflow, but setup after placement is 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
 | specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open, their revision (plan section 12) reviewed with R30 to R43 and not yet built |
 | reference model and generated cases | 28 model tests pass, the 21 committed cases equal the generator's output |
 | RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst); three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
-| testbench | 12 runs, all pass; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
+| testbench | 12 runs, all pass; the stalls run reaches the 96-beat stall for every seed from 1 to 20 (10 seeds fell short before, runs/flow_pass_9.rst), while the sign-off runs seed 1 only; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
 | mutants | 23 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors need inputs that the decode never produces, a reset shorter than the specification allows, or only hold a clock-gate enable on |
 | synthesis | 142,224 cells (26,994 flops), above the planned 50,000 (open) |
 | floorplan | macros, pins, keep-out, grid, routing layers, clock trunk and regional gates placed by script, with soft blockages over the hold-buffer channels and east of the block; every macro pin on its M4 and M5 tracks, held by the pin track check and its self-test in CI |
 | placement at 941.176 ps | -198.3 ps after detailed placement and setup repair (run congestion_3), -225.3 ps on the present floorplan (run flow_pass_6), against about -47 ps (open) |
 | scan | every flop a scan flop, 15 `link_clk` chains and one `hclk` chain stitched in the flow |
 | clock tree | on the routed database of run flow_pass_8, insertion 1,542.5 ps at SS against 350 ps, skew 443.8 ps (`link_clk`) and 753.3 ps (`scan_clk`) at SS, regional gate enables to -712.1 ps at SS; the trunk and trees run through the overflow (open, estimates) |
-| routing | runs flow_pass_6 to flow_pass_8 routed globally with 363,025 tracks of overflow in the front logic and at the channel mouths; the detailed route passed every macro pin and ended with 705,869 violations, mostly shorts from that overflow; fill, final report and GDS ran (runs/flow_pass_6.rst, runs/flow_pass_8.rst, picture runs/layout_route_pass_6.png) (open) |
+| routing | runs flow_pass_6 to flow_pass_8 routed globally with 363,025 tracks of overflow in the front logic and at the channel mouths; the detailed route passed every macro pin and ended with 705,869 violations, mostly shorts from that overflow; fill, final report and GDS ran; the sign-off's routing check passes 3 of 45 items with 222,140 shorts (runs/flow_pass_6.rst, runs/flow_pass_8.rst, runs/flow_pass_9.rst, picture runs/layout_route_pass_6.png) (open) |
 
 Each open item stands in signoff/pending with its figure.
 
