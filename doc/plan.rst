@@ -243,7 +243,9 @@ second cycle of the reset on (section 7).
 The AHB bridge crosses between ``hclk`` and ``link_clk`` through two
 register-based asynchronous FIFOs, as in the reference documents' design:
 Gray-coded pointers, each passed through a two-flop synchronizer, and a
-register array written on the writer's clock and read on the reader's. The
+register array written on the writer's clock and read on the reader's. Each
+pointer is held in Gray code only, and its binary value is decoded from it
+where an address or a compare needs it. The
 request FIFO carries the address, the write data, the write flag, the size
 error flag and the reset epoch. The response FIFO carries the read data, the
 error flag and the epoch. The ``hclk`` side keeps a one-bit epoch, cleared
@@ -306,9 +308,9 @@ No input port reaches a regional gate enable. The gates see the clock 300 to
 arrival, so a port term would miss the enable's setup. The beat registers
 (``in_valid``, ``in_flit_start``, ``in_data``, ``in_tlp_mask``) and the beat
 sequence are therefore on the ungated tap, and the front gate opens on the
-registered beat valid. The reset term of every regional enable is a register
-that follows ``link_rst_n`` one cycle late, so a gated flop resets from the
-second cycle of a reset. The shortest reset allowed by the interface
+registered beat valid. The reset term of every regional enable is one
+register that follows ``link_rst_n`` one cycle late, so a gated flop resets
+from the second cycle of a reset. The shortest reset allowed by the interface
 specification (section 10.3) is long enough for that.
 
 ASAP7 has no flop with a load enable, and a load multiplexer would cost one cell

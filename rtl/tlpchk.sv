@@ -341,6 +341,7 @@ module tlpchk import tlpchk_pkg::*; (
     .link_rst_n     (link_rst_n),
     .hclk           (hclk),
     .hresetn        (hresetn),
+    .gate_reset     (gate_reset),
     .scan_en        (scan_en),
     .verdict_valid  (verdict_valid),
     .verdict_pos    (verdict_pos),

@@ -6,6 +6,7 @@
 module tlpchk_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        host_reset_previous,
   input  logic        link_reset_seen_n,
   input  logic        link_fifo_reset_seen,
 
@@ -46,9 +47,10 @@ module tlpchk_ahb_slave (
     ERROR_SECOND
   } state_t;
 
+  // The state keeps its encoding, so that its flops keep their names
+  (* fsm_encoding = "none" *)
   state_t state;
   logic   epoch;
-  logic   host_reset_previous;
   logic   take;
   logic   response_current;
 
@@ -60,7 +62,6 @@ module tlpchk_ahb_slave (
   // assertion so that a response to a request from before that reset is
   // recognised and discarded.
   always_ff @(posedge hclk) begin
-    host_reset_previous <= hresetn;
     if (!link_reset_seen_n) begin
       epoch <= 1'b0;
     end else if (!hresetn && host_reset_previous) begin

@@ -44,11 +44,13 @@ module tlpchk_async_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  pointer_t write_pointer;
+  // Each pointer is held in Gray code only. A binary copy would repeat the
+  // top Gray bit, and synthesis merges the two flops.
   pointer_t write_gray;
+  pointer_t write_pointer;
   pointer_t write_gray_seen;
-  pointer_t read_pointer;
   pointer_t read_gray;
+  pointer_t read_pointer;
   pointer_t read_gray_seen;
 
   // ==========================================================================
@@ -71,15 +73,14 @@ module tlpchk_async_fifo #(
   pointer_t write_pointer_next;
 
   assign write_push         = write_valid && !write_full;
+  assign write_pointer      = gray_to_binary(write_gray);
   assign write_pointer_next = write_pointer + pointer_t'(1);
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
+      write_gray <= '0;
     end else if (write_push) begin
-      write_pointer <= write_pointer_next;
-      write_gray    <= binary_to_gray(write_pointer_next);
+      write_gray <= binary_to_gray(write_pointer_next);
     end
   end
 
@@ -109,15 +110,14 @@ module tlpchk_async_fifo #(
 
   pointer_t read_pointer_next;
 
+  assign read_pointer      = gray_to_binary(read_gray);
   assign read_pointer_next = read_pointer + pointer_t'(1);
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      read_gray <= '0;
     end else if (read_ready && read_valid) begin
-      read_pointer <= read_pointer_next;
-      read_gray    <= binary_to_gray(read_pointer_next);
+      read_gray <= binary_to_gray(read_pointer_next);
     end
   end
 

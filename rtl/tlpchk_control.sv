@@ -8,6 +8,7 @@ module tlpchk_control import tlpchk_pkg::*; (
   input  logic                    link_rst_n,
   input  logic                    hclk,
   input  logic                    hresetn,
+  input  logic                    gate_reset,
   input  logic                    scan_en,
 
   // Verdicts
@@ -227,6 +228,7 @@ module tlpchk_control import tlpchk_pkg::*; (
   tlpchk_ahb_slave u_ahb_slave (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .host_reset_previous  (host_reset_previous),
     .link_reset_seen_n    (link_reset_seen_n),
     .link_fifo_reset_seen (link_ack_seen),
     .ahb_hsel             (ahb_hsel),
@@ -366,6 +368,7 @@ module tlpchk_control import tlpchk_pkg::*; (
   tlpchk_log u_log (
     .clk               (link_clk),
     .rst_n             (link_rst_n),
+    .gate_reset        (gate_reset),
     .scan_en           (scan_en),
     .verdict_valid     (verdict_valid),
     .verdict_pos       (verdict_pos),

@@ -30,18 +30,26 @@ module tlpchk_decode import tlpchk_pkg::*; (
   // A record with P above 4 is judged on its first eight DWs
   localparam int LAST_EARLY_START = TLP_DWS - 8;
 
-  logic [TLP_DWS-1:0]            nop;
-  logic [TLP_DWS-1:0]            header;
-  logic [TLP_DWS-1:0][10:0]      tlp_end;
-  logic [TLP_DWS-1:0]            past;
-  logic [TLP_DWS-1:0]            judged_late;
-  logic [TLP_DWS-1:0]            late;
+  // A header DW0 lies at most four DWs after its start, and its base and
+  // OHC take at most eight DWs, so a start before DW 48 is always judged
+  // within its flit. A start at DW 57 or 58 always waits, because even a
+  // 3-DW header base runs past DW 58. Only the flags between are registered.
+  localparam int FIRST_LATE       = TLP_DWS + 1 - 4 - 8;
+  localparam int ALWAYS_LATE      = TLP_DWS - 2;
 
-  logic                          landed;
-  logic                          fresh;
-  logic                          stage_free;
-  logic                          stage_load;
-  logic                          stage_clk;
+  logic [TLP_DWS-1:0]               nop;
+  logic [TLP_DWS-1:0]               header;
+  logic [TLP_DWS-1:0][10:0]         tlp_end;
+  logic [TLP_DWS-1:0]               past;
+  logic [TLP_DWS-1:FIRST_LATE]      judged_late;
+  logic [ALWAYS_LATE-1:FIRST_LATE]  late;
+  logic [ALWAYS_LATE-1:FIRST_LATE]  late_held;
+
+  logic                             landed;
+  logic                             fresh;
+  logic                             stage_free;
+  logic                             stage_load;
+  logic                             stage_clk;
 
   // ==========================================================================
   // Kind and end of every DW
@@ -78,8 +86,10 @@ module tlpchk_decode import tlpchk_pkg::*; (
       tlp_end[position] = payload + 11'(base);
       past[position]    = (payload[10:6] != '0) || ({2'd0, payload[5:0]} + {1'b0, base} >= 8'(TLP_DWS));
 
-      judged_late[position] = (position + 3 + 32'(kind[5]) + 32'(ohc[0]) + 32'(ohc[1]) +
-                               2 * 32'(ohc[2]) > TLP_DWS);
+      if (position >= FIRST_LATE) begin
+        judged_late[position] = (position + 3 + 32'(kind[5]) + 32'(ohc[0]) + 32'(ohc[1]) +
+                                 2 * 32'(ohc[2]) > TLP_DWS);
+      end
     end
   end
 
@@ -91,7 +101,7 @@ module tlpchk_decode import tlpchk_pkg::*; (
   // when its header DW0 lies within p to p + 4, else on the first eight DWs
   // of its record. It waits for the next flit when those run past DW 58.
   always_comb begin
-    for (int position = 0; position < TLP_DWS; position++) begin
+    for (int position = FIRST_LATE; position < ALWAYS_LATE; position++) begin
       late[position] = (position > LAST_EARLY_START);
       for (int offset = 4; offset >= 0; offset--) begin
         if ((position + offset < TLP_DWS) && header[position + offset]) begin
@@ -141,8 +151,10 @@ module tlpchk_decode import tlpchk_pkg::*; (
     out_header <= header;
     out_end    <= tlp_end;
     out_past   <= past;
-    out_late   <= late;
+    late_held  <= late;
   end
+
+  assign out_late = {{(TLP_DWS-ALWAYS_LATE){1'b1}}, late_held, {FIRST_LATE{1'b0}}};
 
   assign busy = out_valid;
 

@@ -59,7 +59,7 @@ module tlpchk_egress import tlpchk_pkg::*; (
   logic                     carry_next;
 
   logic [BEAT_DWS*32-1:0]   send_data;
-  logic [BEAT_DWS-1:0]      send_dw_valid;
+  logic                     dw_valid_tail;
   logic [BEAT_DWS-1:0]      send_sop;
   logic [BEAT_DWS-1:0]      send_eop;
   logic [BEAT_DWS-1:0]      send_drop;
@@ -156,12 +156,10 @@ module tlpchk_egress import tlpchk_pkg::*; (
 
   always_comb begin
     if (!beat) begin
-      send_dw_valid = '1;
       send_sop      = head_sop[BEAT_DWS-1:0];
       send_eop      = head_eop[BEAT_DWS-1:0];
       send_drop     = flit_drop[BEAT_DWS-1:0];
     end else begin
-      send_dw_valid = {{(FLIT_DWS-TLP_DWS){1'b0}}, {BEAT1_DWS{1'b1}}};
       send_sop      = {{(FLIT_DWS-TLP_DWS){1'b0}}, head_sop[TLP_DWS-1:BEAT_DWS]};
       send_eop      = {{(FLIT_DWS-TLP_DWS){1'b0}}, head_eop[TLP_DWS-1:BEAT_DWS]};
       send_drop     = {{(FLIT_DWS-TLP_DWS){1'b0}}, flit_drop[TLP_DWS-1:BEAT_DWS]};
@@ -195,11 +193,11 @@ module tlpchk_egress import tlpchk_pkg::*; (
   );
 
   always_ff @(posedge output_clk) begin
-    eg_data     <= send_data;
-    eg_dw_valid <= send_dw_valid;
-    eg_sop      <= send_sop;
-    eg_eop      <= send_eop;
-    eg_drop     <= send_drop;
+    eg_data       <= send_data;
+    dw_valid_tail <= !beat;
+    eg_sop        <= send_sop;
+    eg_eop        <= send_eop;
+    eg_drop       <= send_drop;
   end
 
   always_ff @(posedge clk) begin
@@ -231,6 +229,9 @@ module tlpchk_egress import tlpchk_pkg::*; (
       end
     end
   end
+
+  // DWs 0 to 26 of either beat are TLP DWs, and DWs 27 to 31 only in beat 0
+  assign eg_dw_valid = {{(BEAT_DWS-BEAT1_DWS){dw_valid_tail}}, {BEAT1_DWS{1'b1}}};
 
   assign busy = (count != 2'd0) || eg_valid;
 

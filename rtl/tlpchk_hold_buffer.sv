@@ -109,14 +109,12 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_address <= '0;
       read_address  <= '0;
       backlog       <= '0;
       read_pending  <= 1'b0;
       next_seq      <= '0;
     end else begin
       read_pending  <= read_pending_next;
-      write_address <= write_address_next;
       read_address  <= read_address_next;
       backlog       <= backlog_next;
       if (load_valid) begin
@@ -158,6 +156,10 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     assign access[set]    = set_write[set] || waiting_copy;
     assign address[set]   = set_write[set] ? write_copy : issue_copy;
   end
+
+  // The write pointer is the copy of set 0, so that no equal register is
+  // left for synthesis to merge into the copies
+  assign write_address = g_access[0].write_copy;
 
   // ==========================================================================
   // Macros

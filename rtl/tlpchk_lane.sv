@@ -38,7 +38,7 @@ module tlpchk_lane import tlpchk_pkg::*; (
 
   // Input registers
   logic                      input_valid;
-  logic [31:0]               input_dw [KEPT_DWS];
+  logic [KEPT_DWS-1:0][31:0] input_dw;
   logic [2:0]                input_prefix;
   logic [SEQ_BITS-1:0]       input_seq;
   logic [5:0]                input_pos;

@@ -6,6 +6,7 @@
 module tlpchk_log import tlpchk_pkg::*; (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    gate_reset,
   input  logic                    scan_en,
 
   // Verdicts of one walk group
@@ -63,7 +64,6 @@ module tlpchk_log import tlpchk_pkg::*; (
   endfunction
 
   logic                    log_clk;
-  logic                    gate_reset;
   logic                    log_clock_enable;
 
   record_t                 arriving [LANES];
@@ -103,11 +103,8 @@ module tlpchk_log import tlpchk_pkg::*; (
   // Log clock gate
   // ==========================================================================
 
-  // Reset term registered, as at the regional gates
-  always_ff @(posedge clk) begin
-    gate_reset <= !rst_n;
-  end
-
+  // The reset term is the top level's register, shared with the other
+  // regional gates
   assign log_clock_enable = gate_reset
                          || (arrive != '0)
                          || queue_pop

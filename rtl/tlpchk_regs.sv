@@ -69,9 +69,9 @@ module tlpchk_regs import tlpchk_pkg::*; (
   logic        write_tc_map;
   logic        write_status;
   logic        write_log_rd;
-  logic [31:0] counter [COUNTERS];
-  logic [2:0]  counter_increment [COUNTERS];
-  logic        counter_clear [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0][2:0]  counter_increment;
+  logic [COUNTERS-1:0]       counter_clear;
   logic        overflow_seen;
   logic        frame_error_seen;
   logic        lost_seen;

@@ -199,13 +199,30 @@ module tlpchk_scan import tlpchk_pkg::*; (
     table_seq     <= in_seq;
     table_tail    <= tail;
     table_next    <= next_hot;
-    table_start   <= start;
     table_late    <= late;
     table_last    <= last;
     table_open    <= open;
     table_count   <= count;
     table_through <= through;
     table_exact   <= exact;
+  end
+
+  // A start found at or after p lies between p and NONE, so the high bits
+  // that p shares with NONE never change and only the low bits are held
+  for (genvar position = 0; position < TLP_DWS; position++) begin : g_start
+    localparam int VARY = $clog2((position ^ TLP_DWS) + 1);
+
+    logic [VARY-1:0] held;
+
+    always_ff @(posedge table_clk) begin
+      held <= start[position][VARY-1:0];
+    end
+
+    if (VARY < 6) begin : g_fixed
+      assign table_start[position] = {NONE[5:VARY], held};
+    end else begin : g_free
+      assign table_start[position] = held;
+    end
   end
 
 endmodule

@@ -38,17 +38,18 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   output logic                          busy
 );
 
-  logic [TLP_DWS-1:0]   sop           [FLITS];
-  logic [TLP_DWS-1:0]   eop           [FLITS];
-  logic [TLP_DWS-1:0]   drop_at_start [FLITS];
-  logic [4:0]           starts        [FLITS];
-  logic [4:0]           verdicts      [FLITS];
-  logic                 walked        [FLITS];
-  logic [FLITS-1:0]     loaded;
+  // Records are packed arrays, so that every record flop keeps its own name
+  logic [FLITS-1:0][TLP_DWS-1:0] sop;
+  logic [FLITS-1:0][TLP_DWS-1:0] eop;
+  logic [FLITS-1:0][TLP_DWS-1:0] drop_at_start;
+  logic [FLITS-1:0][4:0]         starts;
+  logic [FLITS-1:0][4:0]         verdicts;
+  logic [FLITS-1:0]              walked;
+  logic [FLITS-1:0]              loaded;
 
-  logic [FLITS-1:0]     complete;
-  logic [2:0]           verdict_count [FLITS];
-  logic [TLP_DWS-1:0]   drop_set      [FLITS];
+  logic [FLITS-1:0]              complete;
+  logic [FLITS-1:0][2:0]         verdict_count;
+  logic [FLITS-1:0][TLP_DWS-1:0] drop_set;
 
   // ==========================================================================
   // Verdicts by flit

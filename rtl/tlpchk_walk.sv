@@ -486,11 +486,17 @@ module tlpchk_walk import tlpchk_pkg::*; (
     group_slot_valid  <= slot_valid;
     group_start       <= slot_start;
     group_late        <= slot_late;
-    group_end         <= slot_end;
     group_head        <= head[SLOT_COPY];
     group_end_before  <= end_before;
     group_end_at_last <= end_at_last && done;
     group_seq         <= table_seq;
+  end
+
+  // The last slot's end equals the next search position, and keep holds it
+  // apart from the position copies, which synthesis would merge it into
+  (* keep *)
+  always_ff @(posedge group_clk) begin
+    group_end <= slot_end;
   end
 
   // ==========================================================================

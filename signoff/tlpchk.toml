@@ -99,14 +99,11 @@ reason = "the widest writable field ends at bit 10 (CTRL.MPS), so write data bit
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# Both FIFOs pass Gray pointers of two bits. Synthesis merges the top Gray bit
-# with the top binary bit, so that flop is listed by its binary name.
+# Both FIFOs hold their pointers in Gray code only, two bits each
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_request_fifo.write_gray", "u_control.u_request_fifo.write_pointer[1]",
-          "u_control.u_request_fifo.read_gray", "u_control.u_request_fifo.read_pointer[1]",
-          "u_control.u_response_fifo.write_gray", "u_control.u_response_fifo.write_pointer[1]",
-          "u_control.u_response_fifo.read_gray", "u_control.u_response_fifo.read_pointer[1]"]
+from   = ["u_control.u_request_fifo.write_gray", "u_control.u_request_fifo.read_gray",
+          "u_control.u_response_fifo.write_gray", "u_control.u_response_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, one bit changing a transfer, into two-flop synchronizers"
 
 [[crossing]]
