@@ -98,7 +98,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
   logic [LANES-1:0]              slot_valid;
   logic [LANES-1:0][5:0]         slot_start;
   logic [LANES-1:0]              slot_late;
-  logic [LANES-1:0][15:0]        slot_end;
+  logic [LANES-2:0][15:0]        slot_end;
   logic                          end_before;
   logic                          group_clk;
 
@@ -116,6 +116,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
   logic                          group_end_at_last;
   logic [15:0]                   group_head;
   logic [LANES-1:0][15:0]        group_end;
+  logic [LANES-2:0][15:0]        group_end_held;
   logic [SEQ_BITS-1:0]           group_seq;
 
   // Marks
@@ -379,7 +380,9 @@ module tlpchk_walk import tlpchk_pkg::*; (
       slot_valid[index] = hop_live[index];
       slot_start[index] = pick_start(start_column, hop[index]);
       slot_late[index]  = pick_bit(late_column, hop[index]);
-      slot_end[index]   = hop[index+1];
+      if (index < LANES - 1) begin
+        slot_end[index] = hop[index+1];
+      end
     end
   end
 
@@ -492,12 +495,13 @@ module tlpchk_walk import tlpchk_pkg::*; (
     group_seq         <= table_seq;
   end
 
-  // The last slot's end equals the next search position, and keep holds it
-  // apart from the position copies, which synthesis would merge it into
-  (* keep *)
+  // The last slot's end is the next search position, so it is read from a
+  // position copy, which keeps a register load off the end of the loop
   always_ff @(posedge group_clk) begin
-    group_end <= slot_end;
+    group_end_held <= slot_end;
   end
+
+  assign group_end = {g_copy[DONE_COPY].position, group_end_held};
 
   // ==========================================================================
   // Start and end marks

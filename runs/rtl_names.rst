@@ -64,7 +64,8 @@ egress         ``eg_dw_valid`` bits 0 to 26 tied high, bits 27 to 31 from one
                register loaded with the beat
 scan           only the low bits of each start that can change are registered
 decode         late flags registered only for starts at DW 48 to 56
-walk           the group end register kept apart from the position copies
+walk           the end of the group's last slot read from a position copy, to
+               which it is equal, in place of a register of its own
 =============  ===============================================================
 
 The clock-domain crossing list of signoff/tlpchk.toml names the four Gray
@@ -74,38 +75,47 @@ pointers alone, since no binary pointer register is left.
 =========
 
 Each step was synthesized again (``make floorplan`` into its own folder) and
-checked with the same command. The figures are listed below.
+checked with the same command. Step 1 holds the rows of section 2 from the
+FIFO to egress, step 2 the scan, the decode flags below DW 48 and a kept
+register for the last slot's end, step 3 the decode flags of DW 57 and 58,
+and step 4 reads the last slot's end from a position copy. The figures are
+listed below.
 
-=========================  ==============  ==============  ==============  ==============
-Figure                     rtl_names_0     rtl_names_1     rtl_names_2     rtl_names_3
-=========================  ==============  ==============  ==============  ==============
-RTL                        7542bc1         FIFO to egress  scan, decode    decode DW 57
-                                           rows            below DW 48,    and 58
-                                                           walk
-outputs differing          31 of 1,205     0               0               0
-register next states       12,151          87              62              0 of 26,986
+=========================  ============  ============  ============  ============  ============
+Figure                     rtl_names_0   rtl_names_1   rtl_names_2   rtl_names_3   rtl_names_4
+=========================  ============  ============  ============  ============  ============
+RTL                        7542bc1       step 1        step 2        step 3        step 4
+outputs differing          31 of 1,205   0             0             0             0
+register next states       12,151        87            62            0 of 26,986   0 of 26,970
 differing or unproved
-macro inputs differing     56 of 2,302     0               0               0
-RTL registers unpaired     278             117             75              none reported
-synthesized cells          142,224         142,849         142,225         142,489
-flops                      26,994          26,988          26,983          26,983
-=========================  ==============  ==============  ==============  ==============
+macro inputs differing     56 of 2,302   0             0             0             0
+RTL registers unpaired     278           117           75            none          none
+synthesized cells          142,224       142,849       142,225       142,489       142,580
+flops                      26,994        26,988        26,983        26,983        26,967
+=========================  ============  ============  ============  ============  ============
 
-In run rtl_names_3 every item of the check passes: 1,205 outputs, 26,986
-register next states, clocks and resets, and 2,302 macro inputs, all proved,
-so the check asked for its pending row to be removed. The bench passed 16 of
-16 items after each step (``--only design,bench``), with 2,000 millicycles a
-flit and a latency of 12 cycles.
+The kept register of step 2 loaded from the end of the walk loop, and in the
+placement of commit 7211891 (steps 1 to 3) it was the worst endpoint at the
+start of the setup repair (``group_end[33]``, -363.8 ps). Step 4 therefore
+reads that end from the position copy that serves the done flag, to which it
+is equal.
+
+In runs rtl_names_3 and rtl_names_4 every item of the check passes (1,205
+outputs, every register's next state, clock and reset, and 2,302 macro
+inputs, all proved), and the check asked for its pending row to be removed.
+The bench passed 16 of 16 items after each step (``--only design,bench``),
+with 2,000 millicycles a flit and a latency of 12 cycles.
 
 4 Other checks on the changed RTL
 =================================
 
-The function checks ran on the RTL of run rtl_names_3 (``signoff run
-signoff/tlpchk.toml --only lock,design,bench,coverage,mutants``, 4 threads).
-Their results are listed below with those at the RTL freeze.
+The function checks ran on the RTL of runs rtl_names_3 and rtl_names_4
+(``signoff run signoff/tlpchk.toml --only lock,design,bench,coverage,mutants``,
+4 threads), with the same results in both. They are listed below with those
+at the RTL freeze.
 
 ==================  ================================  ==============================
-Check               At freeze (runs/rtl_freeze.rst)   rtl_names_3
+Check               At freeze (runs/rtl_freeze.rst)   rtl_names_4
 ==================  ================================  ==============================
 bench               16 of 16 items                    16 of 16 items, 2,000
                                                       millicycles a flit, latency 12
