@@ -81,3 +81,11 @@ revision_trial_C_study_gp,global_route,,,,175119,,
 revision_trial_A,detail_place,-342.1,-212707.0,11.1,,,38845
 revision_trial_A_study,global_route,,,,154017,,
 flow_pass_9,signoff,-976.8,,-666.5,,22313,39435
+flow_place_repeat,global_place,-1199.0,-1089544.4,11.1,,,36447
+flow_place_repeat,detail_place,-225.3,-98090.6,11.1,,,38191
+place_timing_driven_2,global_place,-2484.6,-1375504.4,11.2,,,37520
+place_timing_driven_2,detail_place,-223.6,-127419.2,11.5,,,39024
+rtl_names_4,synth,,,,,,33564
+flow_pass_10_names,detail_place,-258.1,-142375.8,11.1,,,38343
+flow_pass_10,global_place,-1051.1,-944102.8,11.1,,,36476
+flow_pass_10,detail_place,-215.0,-111693.0,11.1,,,38062

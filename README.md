@@ -4,22 +4,22 @@ tlpchk is the receive malformed-TLP checker of one x16 PCIe 6 root port in flit 
 
 The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM macros: eight fakeram7_64x256 form the hold buffer, and fakeram_256x128 and fakeram7_256x32 form the header log. Its clock trunk is planned in the floorplan, with one regional gate for ingress and extraction, each check lane, each hold-buffer set, egress and the log.
 
-![Placed layout](runs/layout_pass_6.png)
+![Placed layout](runs/layout_pass_10.png)
 
 ## 1 Status
 
-The block is not signed off. The RTL is frozen at the state of commit 187c051 (runs/rtl_freeze.rst). Run flow_pass_8 rebuilt commit ac1e4ae from a clean checkout with `make signoff` in 2 h 48 min to the GDS and repeated runs flow_pass_6 and flow_pass_7 exactly (global route overflow 363,025 tracks, 705,869 detailed-route violations). Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the same stage cache (every flow stage kept by its content hash), ran the own reports and the whole sign-off on that routed database and gave the first complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open, each with its figure in signoff/pending. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst): its read scheduling now meets the R30 drain (12 of 12 runs), and a floor plan with four columns at the east edge halves the study route overflow, but setup after placement is 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
+The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan database equal to the RTL, where 12,151 register next states had differed (runs/rtl_names.rst). No routed database of that RTL has been built yet, so the layout figures below come from runs flow_pass_6 to flow_pass_9 on the RTL of commit 187c051. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), and a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst). A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
 | specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open, their revision (plan section 12) reviewed with R30 to R43 and not yet built |
 | reference model and generated cases | 28 model tests pass, the 21 committed cases equal the generator's output |
-| RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst); three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
+| RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst) and changed since for register names only (runs/rtl_names.rst), the `rtl` check passing on the floorplan database; three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
 | testbench | 12 runs, all pass; the stalls run reaches the 96-beat stall for every seed from 1 to 20 (10 seeds fell short before, runs/flow_pass_9.rst), while the sign-off runs seed 1 only; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
-| mutants | 23 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors need inputs that the decode never produces, a reset shorter than the specification allows, or only hold a clock-gate enable on |
-| synthesis | 142,224 cells (26,994 flops), above the planned 50,000 (open) |
+| mutants | 25 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors sit in walk columns that no input reaches, give a one-cycle enable pulse its edge half a cycle early, or only hold a clock-gate enable on |
+| synthesis | 142,580 cells (26,967 flops), above the planned 50,000 (open) |
 | floorplan | macros, pins, keep-out, grid, routing layers, clock trunk and regional gates placed by script, with soft blockages over the hold-buffer channels and east of the block; every macro pin on its M4 and M5 tracks, held by the pin track check and its self-test in CI |
-| placement at 941.176 ps | -198.3 ps after detailed placement and setup repair (run congestion_3), -225.3 ps on the present floorplan (run flow_pass_6), against about -47 ps (open) |
+| placement at 941.176 ps | -198.3 ps after detailed placement and setup repair (run congestion_3), -215.0 ps on the present floorplan and RTL (run flow_pass_10), against about -47 ps, six attempts missed (open) |
 | scan | every flop a scan flop, 15 `link_clk` chains and one `hclk` chain stitched in the flow |
 | clock tree | on the routed database of run flow_pass_8, insertion 1,542.5 ps at SS against 350 ps, skew 443.8 ps (`link_clk`) and 753.3 ps (`scan_clk`) at SS, regional gate enables to -712.1 ps at SS; the trunk and trees run through the overflow (open, estimates) |
 | routing | runs flow_pass_6 to flow_pass_8 routed globally with 363,025 tracks of overflow in the front logic and at the channel mouths; the detailed route passed every macro pin and ended with 705,869 violations, mostly shorts from that overflow; fill, final report and GDS ran; the sign-off's routing check passes 3 of 45 items with 222,140 shorts (runs/flow_pass_6.rst, runs/flow_pass_8.rst, runs/flow_pass_9.rst, picture runs/layout_route_pass_6.png) (open) |
@@ -35,9 +35,9 @@ The targets of the specification are listed below against the measured figures, 
 | throughput, sustained workload | 2,000 millicycles a flit | 2,000 | bench `test=workload` |
 | ingress to egress without stall | 14 cycles | 12 | bench `test=workload` |
 | egress gap after dense flits | 8 cycles | 0 | bench `test=dense` |
-| placed WNS at SS | about -47 ps | -198.3 ps (best), -225.3 ps on the present floorplan | flow_congestion_3, flow_pass_6 |
+| placed WNS at SS | about -47 ps | -198.3 ps (best), -215.0 ps on the present floorplan and RTL | flow_congestion_3, flow_pass_10 |
 | start utilization | 48% | 47.96% (die 349.218 x 218.430 um) | flow_pass_8, `make cell-report` |
-| synthesized cells | 150,000 (size check), plan 50,000 | 142,224 | flow_pass_1 |
+| synthesized cells | 150,000 (size check), plan 50,000 | 142,580 | flow_pass_10 |
 | SLVT share | 28% of cells | 15.45% on the routed database | flow_pass_8, `make cell-report` |
 | hold buffers | 8% of cell area | 1.97% on the routed database, hold still -440.8 ps at FF | flow_pass_8, `make cell-report` |
 | insertion delay, link_clk and scan_clk | 350 ps | 1,542.5 ps at SS and 1,300.1 ps at FF, routed, estimates | flow_pass_8, `make clock-report` |
@@ -47,7 +47,7 @@ The targets of the specification are listed below against the measured figures, 
 | gate enable setup | met | regional gates to -712.1 ps at SS and -248.2 ps at FF (flow_pass_8), local extractor gates to -482.4 ps (flow_pass_1), estimates | flow_pass_1, flow_pass_8 |
 | static IR drop per rail | 3% | VDD 1.45%, VSS 1.55% at SS, estimates | flow_pass_7, sign-off ir |
 | line coverage, branch coverage | 90% | 99.6%, 99.7% | function_freeze |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 23, 18 | function_freeze |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 25, 18 | rtl_names_4 |
 
 ## 3 Documents
 
