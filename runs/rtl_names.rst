@@ -132,12 +132,32 @@ and size passed. The structure check failed only on the 16 ``scan_in`` and
 16 ``scan_out`` ports, because the chains are stitched after global placement
 and the floorplan database has none yet.
 
-5 Not checked
+5 Clock-tree database
+=====================
+
+Run flow_pass_10 took commit fde3b8a through placement (-215.0 ps at SS,
+runs/place_timing_driven.rst, section 3) and the clock stage (WNS -360.5 ps
+and hold -77.5 ps over the slow and fast corners, 174,973 cells). The flow repairs no timing after
+the clock stage (``SKIP_INCREMENTAL_REPAIR``), and the kit has no antenna
+rules, so the clock-tree database holds every logic cell of the final
+netlist, with the scan chains stitched. On that database (``--only
+rtl,equiv,structure,crossings``) every check passed, as listed below.
+
+==========  ======  ==========================================================
+Check       State   Figure
+==========  ======  ==========================================================
+rtl         pass    6 of 6 items, every output, register and macro input
+                    proved equal to the RTL
+equiv       pass    6 of 6 items against the synthesized netlist
+structure   pass    7 of 7 items, 28 listed constant outputs and 50 listed
+                    unread inputs
+crossings   pass    7 of 7 items
+==========  ======  ==========================================================
+
+6 Not checked
 =============
 
-The check ran on the floorplan database, which holds the scan flops but not
-the buffers, resized cells, clock trees and hold buffers that placement, the
-clock stage and routing add. The sign-off runs it on the routed database, and
-no routed database of this RTL has been built yet. The changed RTL moves the
-placement, so the layout figures of runs flow_pass_6 to flow_pass_9 belong to
-the earlier RTL.
+The routed database of this RTL was not ready when this record was written,
+so the sign-off's own run of the ``rtl`` check on it is still to come. The
+changed RTL moves the placement, so the layout figures of runs flow_pass_6
+to flow_pass_9 belong to the earlier RTL.

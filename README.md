@@ -8,13 +8,13 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan database equal to the RTL, where 12,151 register next states had differed (runs/rtl_names.rst). No routed database of that RTL has been built yet, so the layout figures below come from runs flow_pass_6 to flow_pass_9 on the RTL of commit 187c051. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), and a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst). A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
+The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan and clock-tree databases equal to the RTL, where 12,151 register next states had differed, and equiv, structure and crossings pass on the clock-tree database (runs/rtl_names.rst). No routed database of that RTL has been built yet, so the layout figures below come from runs flow_pass_6 to flow_pass_9 on the RTL of commit 187c051. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), and a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst). A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
 | specification, plan, integration notes, review table | written, R1 to R27 with their covering runs, R28 and R29 from the layout open, their revision (plan section 12) reviewed with R30 to R43 and not yet built |
 | reference model and generated cases | 28 model tests pass, the 21 committed cases equal the generator's output |
-| RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst) and changed since for register names only (runs/rtl_names.rst), the `rtl` check passing on the floorplan database; three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
+| RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst) and changed since for register names only (runs/rtl_names.rst), the `rtl` check passing on the floorplan and clock-tree databases; three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
 | testbench | 12 runs, all pass; the stalls run reaches the 96-beat stall for every seed from 1 to 20 (10 seeds fell short before, runs/flow_pass_9.rst), while the sign-off runs seed 1 only; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
 | mutants | 25 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors sit in walk columns that no input reaches, give a one-cycle enable pulse its edge half a cycle early, or only hold a clock-gate enable on |
 | synthesis | 142,580 cells (26,967 flops), above the planned 50,000 (open) |
