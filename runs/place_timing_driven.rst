@@ -101,3 +101,13 @@ position copy. Its worst path runs from decode to scan (``out_nop[38]`` to
 and the walk loop (-181.9 ps). Changes that leave the logic alone move the
 WNS by about 30 ps from one synthesis to the next, which is the resolution of
 these comparisons.
+
+A trial on top of commit fde3b8a (run place_tail, not on the main line)
+formed the tail of each flit in the decode stage and registered it there, so
+that the scan's last flags compare against a register. Its worst path had
+run from ``out_nop`` through the 59-input tail encoder and four BUFx2 stages
+of its fan-out tree (340 ps of buffers alone) to ``table_last``. The bench
+passed 16 of 16 items and the rtl check 6 of 6 on its floorplan database,
+and decode to scan left the list of worst families, but the walk paths rose
+to -292.1 ps (``table_last`` to ``head_open``, 22 levels; TNS -150,054 ps), so
+the change was not taken.
