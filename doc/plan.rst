@@ -339,17 +339,17 @@ The outline is a rectangle of aspect 1.6, long side east-west, sized by the
 floorplan script so that standard cells and macros fill 48% of the core at the
 first synthesis of the present RTL. The core sits inside a 1.35 um margin and is
 rounded up to whole rows and sites. The figures below come from the run of the
-flow on the present RTL (run flow_pass_7, floorplan log).
+flow on the present RTL (run flow_pass_10, floorplan log).
 
-=========================  ==================
+=========================  ====================
 Figure                     Value
-=========================  ==================
-standard-cell area         21,641 um2
+=========================  ====================
+standard-cell area         21,670 um2
 macro area                 14,204 um2
-die                        349.218 x 218.430 um
-core                       346.518 x 215.730 um
+die                        349.326 x 218.430 um
+core                       346.626 x 215.730 um
 start utilization          48.0%
-=========================  ==================
+=========================  ====================
 
 8.2 Regions
 -----------
