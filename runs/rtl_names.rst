@@ -141,7 +141,8 @@ and hold -77.5 ps over the slow and fast corners, 174,973 cells). The flow repai
 the clock stage (``SKIP_INCREMENTAL_REPAIR``), and the kit has no antenna
 rules, so the clock-tree database holds every logic cell of the final
 netlist, with the scan chains stitched. On that database (``--only
-rtl,equiv,structure,crossings``) every check passed, as listed below.
+rtl,equiv,structure,crossings`` and ``--only gatesim``) every check passed,
+as listed below.
 
 ==========  ======  ==========================================================
 Check       State   Figure
@@ -152,12 +153,16 @@ equiv       pass    6 of 6 items against the synthesized netlist
 structure   pass    7 of 7 items, 28 listed constant outputs and 50 listed
                     unread inputs
 crossings   pass    7 of 7 items
+gatesim     pass    24 of 24 items, the bench on the synthesized and the
+                    clock-tree netlist from three random starts and from all
+                    ones
 ==========  ======  ==========================================================
 
-6 Not checked
-=============
+6 Routed database
+=================
 
-The routed database of this RTL was not ready when this record was written,
-so the sign-off's own run of the ``rtl`` check on it is still to come. The
-changed RTL moves the placement, so the layout figures of runs flow_pass_6
-to flow_pass_9 belong to the earlier RTL.
+Once run flow_pass_10 had written its GDS, the sign-off's ``rtl`` check ran
+on its routed database (6_final.odb, ``--only rtl,placement,macros,grid``)
+and passed 6 of 6 items, with placement, grid and macros passing as well.
+The whole sign-off was not run on this database. The layout figures of runs
+flow_pass_6 to flow_pass_9 belong to the earlier RTL.

@@ -92,3 +92,4 @@ flow_pass_10,detail_place,-215.0,-111693.0,11.1,,,38062
 flow_pass_10,cts,-360.5,-262832.2,-77.5,,,39312
 place_tail,detail_place,-292.1,-150054.4,11.0,,,38556
 flow_pass_10,global_route,-609.0,-956601.1,-257.1,309544,,39312
+flow_pass_10,detail_route,,,,,591493,39312
