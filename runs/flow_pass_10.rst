@@ -79,3 +79,29 @@ VSS, with the flow's default sources and activity. That is not the sign-off's IR
 which was not run. Routing, DRC, LVS, timing, clocks and power were not run
 on this database either, and the overflow above tells what the routing
 groups would find.
+
+4 Own reports
+=============
+
+``make cell-report`` and the four runs of ``make clock-report`` (each mode at
+SS and FF, with the SPEF of the final report) ran on the routed database.
+Their figures are listed below with those of run flow_pass_8.
+
+==================================  ===================  ===================
+Figure                              flow_pass_8          flow_pass_10
+==================================  ===================  ===================
+start utilization                   47.96%               47.98%
+SLVT share                          15.45%               15.84%
+hold-buffer share of cell area      1.97%                1.98%
+link_clk insertion, SS and FF       1,542.5, 1,300.1 ps  1,518.4, 1,285.8 ps
+link_clk skew, SS and FF            443.8, 491.4 ps      431.8, 496.4 ps
+scan_clk skew, SS and FF            753.3, 830.7 ps      749.8, 827.8 ps
+buffer levels to a regional gate    2                    2
+gated share of link_clk flops       94.1%                94.1%
+worst gate enable slack, SS         -712.1 ps (front)    -578.2 ps (front)
+worst gate enable slack, FF         -248.2 ps (front)    -114.8 ps (front)
+==================================  ===================  ===================
+
+The insertion, skew and gate-enable targets still miss, for the reasons of
+the pending row ``clock_targets``. These figures rest on the macros'
+typical-only views and are estimates.
