@@ -52,3 +52,18 @@ signoff/pending. The placed WNS of -198.3 ps is set by the walk loop and the
 scan table (runs/flow_congestion.rst). The gate enables of the extractor miss
 by up to -482.4 ps after the tree. The design has 142,224 synthesized cells
 against the planned 50,000 (runs/extractor_area.rst).
+
+4 Changes after freeze
+======================
+
+The changes made since the freeze are listed below with the report that
+called for each.
+
+==========  ==========================================  ======================
+Commit      Change                                      Reason and run
+==========  ==========================================  ======================
+7211891     register names kept for the rtl check, no   points.txt of the rtl
+            constant or equal flops                     check, runs/rtl_names.rst
+fde3b8a     last slot's end read from a position copy   setup repair of commit
+                                                        7211891, runs/rtl_names.rst
+==========  ==========================================  ======================
