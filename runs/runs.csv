@@ -93,3 +93,10 @@ flow_pass_10,cts,-360.5,-262832.2,-77.5,,,39312
 place_tail,detail_place,-292.1,-150054.4,11.0,,,38556
 flow_pass_10,global_route,-609.0,-956601.1,-257.1,309544,,39312
 flow_pass_10,detail_route,,,,,591493,39312
+place_gain_buffers,detail_place,-312.3,-207708.7,-7.7,,,39425
+place_fanout,synth,,,,,,33836
+place_fanout,global_place,-1495.5,-1411417.5,11.2,,,36764
+place_fanout,detail_place,-202.7,-115095.0,11.1,,,38661
+place_fanout_rest,synth,,,,,,34118
+place_fanout_rest,global_place,-1238.7,-1719598.7,11.1,,,37064
+place_fanout_rest,detail_place,-220.3,-143542.0,10.9,,,39145
