@@ -100,3 +100,4 @@ place_fanout,detail_place,-202.7,-115095.0,11.1,,,38661
 place_fanout_rest,synth,,,,,,34118
 place_fanout_rest,global_place,-1238.7,-1719598.7,11.1,,,37064
 place_fanout_rest,detail_place,-220.3,-143542.0,10.9,,,39145
+signoff_pass_10,signoff,-820.7,,-401.8,,,39312

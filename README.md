@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan, clock-tree and routed databases equal to the RTL, where 12,151 register next states had differed, and equiv, structure, crossings and gatesim pass on the clock-tree database (runs/rtl_names.rst). Run flow_pass_10 took that RTL from an empty build/ to the GDS (runs/flow_pass_10.rst): 309,544 tracks of global route overflow and 591,493 detailed-route violations, against 363,025 and 705,869 before, with placement, grid and macros passing on the routed database. The whole sign-off has not been run on it, so the timing and deck figures below come from runs flow_pass_6 to flow_pass_9 on the RTL of commit 187c051, while the own reports of the table in section 2 were run on it. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst), and three runs that shortened the synthesis fan-out chains on the extractor paths gave -312.3 ps, -202.7 ps and -220.3 ps (runs/place_fanout.rst), within the 30 ps that resynthesis alone moves the figure, so the main line keeps its RTL. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
+The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan, clock-tree and routed databases equal to the RTL, where 12,151 register next states had differed, and equiv, structure, crossings and gatesim pass on the clock-tree database (runs/rtl_names.rst). Run flow_pass_10 took that RTL from an empty build/ to the GDS (runs/flow_pass_10.rst): 309,544 tracks of global route overflow and 591,493 detailed-route violations, against 363,025 and 705,869 before, with placement, grid and macros passing on the routed database. The whole sign-off has not been run on it. Its slack and electrical checks were (run signoff_pass_10, runs/signoff_pass_10.rst): setup -820.7 ps at SS, hold -401.8 ps at FF and 16,013 pins over the slew limit, against -976.8 ps, -440.8 ps and 16,315 before. The clock, routing, DRC and LVS figures below still come from runs flow_pass_6 to flow_pass_9 on the RTL of commit 187c051, while the own reports of the table in section 2 were run on it. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst), and three runs that shortened the synthesis fan-out chains on the extractor paths gave -312.3 ps, -202.7 ps and -220.3 ps (runs/place_fanout.rst), within the 30 ps that resynthesis alone moves the figure, so the main line keeps its RTL. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
@@ -39,7 +39,7 @@ The targets of the specification are listed below against the measured figures, 
 | start utilization | 48% | 47.98% (die 349.326 x 218.430 um) | flow_pass_10, `make cell-report` |
 | synthesized cells | 150,000 (size check), plan 50,000 | 142,580 | flow_pass_10 |
 | SLVT share | 28% of cells | 15.84% on the routed database | flow_pass_10, `make cell-report` |
-| hold buffers | 8% of cell area | 1.98% on the routed database; hold -440.8 ps at FF at the last sign-off (flow_pass_8) | flow_pass_10, `make cell-report` |
+| hold buffers | 8% of cell area | 1.98% on the routed database; hold -401.8 ps at FF in the sign-off of the same database | flow_pass_10, `make cell-report`, signoff_pass_10 |
 | insertion delay, link_clk and scan_clk | 350 ps | 1,518.4 ps at SS and 1,285.8 ps at FF, routed, estimates | flow_pass_10, `make clock-report` |
 | skew, link_clk and scan_clk | 80 ps | link_clk 431.8 ps at SS and 496.4 ps at FF, scan_clk 749.8 ps and 827.8 ps, routed, estimates | flow_pass_10, `make clock-report` |
 | buffer levels to a regional gate | 2 | 2 | flow_pass_10, `make clock-report` |
