@@ -1,6 +1,6 @@
 # ============================================================================
 # reports.mk
-# Clock, cell and X reports and their self-test
+# Clock, cell and X reports, walk proof and self-test
 # ============================================================================
 
 REPORT_RESULTS   ?= build/flow/results/asap7/tlpchk/base
@@ -9,7 +9,7 @@ CLOCK_ODB        ?= $(REPORT_RESULTS)/6_final.odb
 CELL_ODB         ?= $(REPORT_RESULTS)/6_final.odb
 FLOORPLAN_ODB    ?= $(REPORT_RESULTS)/2_floorplan.odb
 
-.PHONY: clock-report cell-report xcheck reports-selftest
+.PHONY: clock-report cell-report xcheck walk-proof reports-selftest
 
 # Both modes and both corners run even when one fails, so that every figure
 # is printed.
@@ -30,6 +30,25 @@ cell-report:
 
 xcheck:
 	python3 scripts/xcheck.py --work $(REPORT_WORK)/xcheck
+
+# The walk's done and jump columns select over every entry for every
+# position. This proves from a start of zeros that each table entry points
+# forward, so the terms for a lower position never act; the mutant check's
+# own proof gives up on them within its time limit.
+WALK_PROOF_FILES = rtl/tlpchk_pkg.sv rtl/tlpchk_clock_gate.sv rtl/tlpchk_decode.sv rtl/tlpchk_scan.sv \
+                   tests/walk_tables_proof.sv
+
+WALK_PROOF_STEPS = read_slang --top walk_tables_proof --single-unit --ignore-timing --unroll-limit 100000 \
+                   $(WALK_PROOF_FILES); proc; flatten; opt -fast; clk2fflogic; opt_clean; \
+                   sat -tempinduct -prove holds 1 -set-init-zero -maxsteps 4 -verify
+
+walk-proof:
+	@mkdir -p $(REPORT_WORK)
+	@if yosys -q -l $(REPORT_WORK)/walk_proof.log -p '$(WALK_PROOF_STEPS)' > /dev/null 2>&1; then \
+	  echo "PASS walk_tables_forward"; \
+	else \
+	  echo "FAIL walk_tables_forward: see $(REPORT_WORK)/walk_proof.log"; exit 1; \
+	fi
 
 reports-selftest:
 	REPORT_WORK=$(REPORT_WORK) bash scripts/report_selftest.sh

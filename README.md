@@ -16,7 +16,7 @@ The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_free
 | reference model and generated cases | 28 model tests pass, the 21 committed cases equal the generator's output |
 | RTL | every unit and all ten macros at full size, LANES 3, lint clean; frozen (runs/rtl_freeze.rst) and changed since for register names only (runs/rtl_names.rst), the `rtl` check passing on the floorplan, clock-tree and routed databases; three changes to the extractor's gate enables missed and were not taken (runs/extractor_gate_enable.rst) |
 | testbench | 12 runs, all pass; the stalls run reaches the 96-beat stall for every seed from 1 to 20 (10 seeds fell short before, runs/flow_pass_9.rst), while the sign-off runs seed 1 only; coverage 99.6% of lines and 99.7% of branches, part of the function checks in CI |
-| mutants | 25 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors sit in walk columns that no input reaches, give a one-cycle enable pulse its edge half a cycle early, or only hold a clock-gate enable on |
+| mutants | 25 of 30 caught against 26 (open), control 18 of 20 against 14; the survivors sit in walk columns that need a backward hop, which `make walk-proof` rules out (runs/walk_columns.rst), give a one-cycle enable pulse its edge half a cycle early, or only hold a clock-gate enable on |
 | synthesis | 142,580 cells (26,967 flops), above the planned 50,000 (open) |
 | floorplan | macros, pins, keep-out, grid, routing layers, clock trunk and regional gates placed by script, with soft blockages over the hold-buffer channels and east of the block; every macro pin on its M4 and M5 tracks, held by the pin track check and its self-test in CI |
 | placement at 941.176 ps | -198.3 ps after detailed placement and setup repair (run congestion_3), -215.0 ps on the present floorplan and RTL (run flow_pass_10), against about -47 ps, nine attempts missed, the last three in runs/place_fanout.rst (open) |
@@ -78,6 +78,7 @@ The test command is `make ci`, which `.ci/run` calls after it installs the packa
 | `make clock-report`, `make cell-report` | insertion, skew, gate levels, gated share and gate-enable setup, at SS and FF; utilization, SLVT share and hold-buffer share |
 | `make scan-shift`, `make scan-shift-selftest` | the shift simulation through every chain of the final netlist, and its failure on a damaged chain list |
 | `make xcheck`, `make reports-selftest` | the four-state simulation after reset, and the report scripts' failure on their bad cases |
+| `make walk-proof` | the induction proof that every walk table entry points forward |
 | `make check-pin-tracks-selftest` | the macro pin track check's failure on a macro moved 6 nm |
 | `make feed-points` | the IR-drop feed points (signoff/feed_points.toml) from the floorplan's straps |
 | `make picture` | the layout picture of the placed database |
