@@ -158,7 +158,7 @@ SIGNOFF_CORES := 14
 
 signoff: final feed-points
 	@status=0; \
-	for check in clock-report cell-report xcheck walk-proof scan-shift scan-shift-selftest reports-selftest; do \
+	for check in clock-report cell-report xcheck walk-proof walk-proof-selftest scan-shift scan-shift-selftest reports-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/tlpchk.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WORK)/tlpchk || status=1; \

@@ -53,8 +53,8 @@ of more than three TLPs early.
 the decode and scan stages with free inputs, ``scan_en`` among them, and
 proves by induction from a start of zeros that every entry is zero or two
 one-hot digits that point forward as above. It passes in 13 s at induction
-length 1. With the bound raised by one DW it fails on a trace of four
-steps. A directed sweep over walk positions cannot catch these mutants, so
+length 1. With the bound raised by one DW (``make walk-proof-selftest``)
+the base case fails, as it must. A directed sweep over walk positions cannot catch these mutants, so
 none was added to the bench.
 
 4 Other survivors

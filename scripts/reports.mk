@@ -9,7 +9,7 @@ CLOCK_ODB        ?= $(REPORT_RESULTS)/6_final.odb
 CELL_ODB         ?= $(REPORT_RESULTS)/6_final.odb
 FLOORPLAN_ODB    ?= $(REPORT_RESULTS)/2_floorplan.odb
 
-.PHONY: clock-report cell-report xcheck walk-proof reports-selftest
+.PHONY: clock-report cell-report xcheck walk-proof walk-proof-selftest reports-selftest
 
 # Both modes and both corners run even when one fails, so that every figure
 # is printed.
@@ -38,7 +38,8 @@ xcheck:
 WALK_PROOF_FILES = rtl/tlpchk_pkg.sv rtl/tlpchk_clock_gate.sv rtl/tlpchk_decode.sv rtl/tlpchk_scan.sv \
                    tests/walk_tables_proof.sv
 
-WALK_PROOF_STEPS = read_slang --top walk_tables_proof --single-unit --ignore-timing --unroll-limit 100000 \
+WALK_PROOF_HOP   ?= 3
+WALK_PROOF_STEPS = read_slang --top walk_tables_proof -G HOP=$(WALK_PROOF_HOP) --single-unit --ignore-timing --unroll-limit 100000 \
                    $(WALK_PROOF_FILES); proc; flatten; opt -fast; clk2fflogic; opt_clean; \
                    sat -tempinduct -prove holds 1 -set-init-zero -maxsteps 4 -verify
 
@@ -49,6 +50,15 @@ walk-proof:
 	else \
 	  echo "FAIL walk_tables_forward: see $(REPORT_WORK)/walk_proof.log"; exit 1; \
 	fi
+
+# A bound of four DWs is false (a three-DW header ends three DWs on), so the
+# proof must fail on it.
+walk-proof-selftest:
+	@if $(MAKE) --no-print-directory walk-proof WALK_PROOF_HOP=4 REPORT_WORK=$(REPORT_WORK)/walk_bad > /dev/null 2>&1; then \
+	  echo "selftest: the walk proof passed with a bound of four DWs"; exit 1; \
+	fi
+	@grep -q "proof did fail" $(REPORT_WORK)/walk_bad/walk_proof.log || { echo "selftest: no failed induction in the bad walk proof log"; exit 1; }
+	@echo "selftest: the walk proof failed with a bound of four DWs, as expected"
 
 reports-selftest:
 	REPORT_WORK=$(REPORT_WORK) bash scripts/report_selftest.sh

@@ -9,7 +9,9 @@
 // later, or the entry holds 59. The walk's done and jump columns select
 // over all 60 entries for every p, and their terms for a lower position can
 // therefore never change an output.
-module walk_tables_proof import tlpchk_pkg::*; (
+module walk_tables_proof import tlpchk_pkg::*; #(
+  parameter int HOP = 3
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -100,7 +102,7 @@ module walk_tables_proof import tlpchk_pkg::*; (
     ends_forward = 1'b1;
     for (int position = 0; position < TLP_DWS; position++) begin
       if (out_header[position] && !out_past[position] &&
-          !(out_end[position] >= 11'(position + 3) && out_end[position] < 11'(TLP_DWS))) begin
+          !(out_end[position] >= 11'(position + HOP) && out_end[position] < 11'(TLP_DWS))) begin
         ends_forward = 1'b0;
       end
     end
@@ -124,7 +126,7 @@ module walk_tables_proof import tlpchk_pkg::*; (
       for (int digit_high = 0; digit_high < 8; digit_high++) begin
         for (int digit_low = 0; digit_low < 8; digit_low++) begin
           point = high[digit_high] && low[digit_low];
-          if (point && 8 * digit_high + digit_low < entry + 3 && 8 * digit_high + digit_low != NONE) begin
+          if (point && 8 * digit_high + digit_low < entry + HOP && 8 * digit_high + digit_low != NONE) begin
             tables_forward = 1'b0;
           end
         end
