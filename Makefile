@@ -41,7 +41,8 @@ SETTINGS       = $(DONT_USE) $(THREADS) $(FLOW_HOME)
 SYNTH_INPUTS   = $(DESIGN) $(RTL_FILES) $(wildcard flow/asap7/*.v)
 FLOOR_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/floorplan.tcl flow/tlpchk/scan.tcl flow/tlpchk/pin_tracks.tcl \
                  $(wildcard flow/lib/*.tcl) \
-                 $(wildcard constraints/*.sdc)
+                 $(wildcard constraints/*.sdc) \
+                 $(FANOUT_INPUTS)
 PLACE_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/place.tcl flow/tlpchk/scan.tcl $(wildcard flow/lib/*.tcl)
 CLOCK_INPUTS   = flow/tlpchk/setup.tcl flow/tlpchk/clock.tcl flow/tlpchk/clock_repair.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS   = flow/tlpchk/global_route.tcl $(wildcard flow/lib/*.tcl)
@@ -86,9 +87,16 @@ synth:
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# FANOUT_TREES = 1 rebuilds the deep synthesis fan-out trees as balanced
+# trees after the floorplan (run place_trees). It is off in the main line,
+# and the stage hash takes in its script only when it is on.
+FANOUT_TREES  ?= 0
+FANOUT_INPUTS  = $(if $(filter 1,$(FANOUT_TREES)),flow/tlpchk/fanout_trees.tcl)
+FANOUT_STEP    = $(if $(filter 1,$(FANOUT_TREES)),&& $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tlpchk/fanout_trees.tcl RUN_LOG_NAME_STEM=2_fanout_trees)
+
 floorplan: synth
 	$(call stage,floorplan,$(FLOOR_INPUTS),synth,$(RESULTS)/2_floorplan.odb,\
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tlpchk/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan,\
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tlpchk/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan $(FANOUT_STEP),\
 	  $(call config_section,Floorplan,Placement))
 
 # ----------------------------------------------------------------------------

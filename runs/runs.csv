@@ -101,3 +101,5 @@ place_fanout_rest,synth,,,,,,34118
 place_fanout_rest,global_place,-1238.7,-1719598.7,11.1,,,37064
 place_fanout_rest,detail_place,-220.3,-143542.0,10.9,,,39145
 signoff_pass_10,signoff,-820.7,,-401.8,,,39312
+place_trees,global_place,-1251.3,-1273450.2,11.1,,,36505
+place_trees,detail_place,-237.1,-94490.7,11.1,,,38466
