@@ -103,3 +103,9 @@ place_fanout_rest,detail_place,-220.3,-143542.0,10.9,,,39145
 signoff_pass_10,signoff,-820.7,,-401.8,,,39312
 place_trees,global_place,-1251.3,-1273450.2,11.1,,,36505
 place_trees,detail_place,-237.1,-94490.7,11.1,,,38466
+place_done_last,synth,,,,,,33498
+place_done_last,global_place,-1099.5,-1007224.8,11.1,,,36419
+place_done_last,detail_place,-217.7,-38330.7,11.1,,,38276
+place_prefix,synth,,,,,,33705
+place_prefix,global_place,-2179.1,-1542281.3,11.2,,,36634
+place_prefix,detail_place,-212.1,-67999.5,11.2,,,38307
