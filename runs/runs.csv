@@ -109,3 +109,6 @@ place_done_last,detail_place,-217.7,-38330.7,11.1,,,38276
 place_prefix,synth,,,,,,33705
 place_prefix,global_place,-2179.1,-1542281.3,11.2,,,36634
 place_prefix,detail_place,-212.1,-67999.5,11.2,,,38307
+place_prefix_digits,synth,,,,,,33586
+place_prefix_digits,global_place,-1186.1,-988919.5,11.1,,,36507
+place_prefix_digits,detail_place,-234.6,-45795.7,11.1,,,38279
