@@ -112,3 +112,4 @@ place_prefix,detail_place,-212.1,-67999.5,11.2,,,38307
 place_prefix_digits,synth,,,,,,33586
 place_prefix_digits,global_place,-1186.1,-988919.5,11.1,,,36507
 place_prefix_digits,detail_place,-234.6,-45795.7,11.1,,,38279
+signoff_pass_11,signoff,-820.7,,-401.8,,22529,39312
