@@ -3,9 +3,9 @@
 .. Sign-off of the routed database of run flow_pass_10
 .. ============================================================================
 
-==================================================
+===================================================
 Sign-off of the routed database of run flow_pass_10
-==================================================
+===================================================
 
 1 Run
 =====
@@ -79,12 +79,31 @@ and the LVS shorts from 2,169 to 2,467, although the global route overflow
 fell from 363,025 to 309,544 tracks. Both come from that overflow (review
 finding R28).
 
-4 Not finished
-==============
+4 Timing audits and clocks
+==========================
 
 The timing audits of ``func`` at SS (18:28 to 19:56) and ``shift`` at SS
 (from 19:56) ran one after the other on one thread, as in run flow_pass_9.
-The clocks, exceptions, constrained, sdc, routing, goals and record groups
-wait for them and had not ended when this record was written. The pending
-rows tlpchk:clocks and tlpchk:routing keep the figures of runs flow_pass_8
-and flow_pass_9.
+The groups that waited for them ended as listed below.
+
+===========  ======  ========  ==============================================================
+Group        State   Ended(s)  Figure
+===========  ======  ========  ==============================================================
+exceptions   pass    14,718
+constrained  pass    14,719
+clocks       open    14,719    port skew on link_clk 186.8 ps at SS (202.2 ps at FF) against
+                               47.1 ps, 1,507 of 3,039 port registers over, on scan_clk
+                               498.0 ps at SS against 250 ps, clock pin slew 177.3 ps at TT
+sdc          pass    14,722
+===========  ======  ========  ==============================================================
+
+Against run flow_pass_8 on the earlier RTL the port skew fell from 191.8 to
+186.8 ps on ``link_clk`` and from 503.3 to 498.0 ps on ``scan_clk``, and
+the clock pin slew from 187.0 to 177.3 ps.
+
+5 Not finished
+==============
+
+The routing, goals and record groups had not ended when this record was
+written, because the routing check's last strips wait for the audits. The
+pending row tlpchk:routing keeps the figures of run flow_pass_9.
