@@ -101,9 +101,23 @@ Against run flow_pass_8 on the earlier RTL the port skew fell from 191.8 to
 186.8 ps on ``link_clk`` and from 503.3 to 498.0 ps on ``scan_clk``, and
 the clock pin slew from 187.0 to 177.3 ps.
 
-5 Not finished
-==============
+5 Routing and verdict
+=====================
 
-The routing, goals and record groups had not ended when this record was
-written, because the routing check's last strips wait for the audits. The
-pending row tlpchk:routing keeps the figures of run flow_pass_9.
+The routing check ended at 16,459 s with 3 of 44 items passed. Its largest
+rules in the router's own check were Lef58CutSpacingTable on V3 (14,305)
+and V4 (11,815) and Cut_Short on V2 (4,863), again from the global route
+overflow. The verdict line was::
+
+   SIGNOFF FAIL tlpchk (not signed off): 21 passed; failed: record; open: mutants,
+   routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The record check failed because runs/signoff.csv holds only the four bench
+figures, and 13 figures of this run (areas, wire length, power, slack,
+exceptions and the rest) are not in it. The file is renewed only by a run
+with ``--record``, which was not made, so the row tlpchk:record in
+signoff/pending stands for it. The main figures of this run were::
+
+   synth_cells=1.4257e+05 die_area_um2=76303 core_area_um2=74778 cell_area_um2=24847
+   wire_length_um=3.581e+06 power_mw=97.315 setup_slack_ns=-0.82069 hold_slack_ns=-0.57902
