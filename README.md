@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan, clock-tree and routed databases equal to the RTL, where 12,151 register next states had differed, and equiv, structure, crossings and gatesim pass on the clock-tree database (runs/rtl_names.rst). Run flow_pass_10 took that RTL from an empty build/ to the GDS (runs/flow_pass_10.rst): 309,544 tracks of global route overflow and 591,493 detailed-route violations, against 363,025 and 705,869 before, with placement, grid and macros passing on the routed database. `make signoff` on it (run signoff_pass_11, runs/signoff_pass_11.rst) passed 20 groups, among them rtl, equiv, gatesim, crossings, grid, placement, power and IR, and left mutants, DRC (22,529 markers), LVS (2,467 shorts), slack (setup -820.7 ps at SS, hold -401.8 ps at FF) and electrical (16,013 pins over the slew limit) open; its clocks check gave port skew of 186.8 ps on `link_clk` against 47.1 ps, its routing check passed 3 of 44 items, and its verdict was `SIGNOFF FAIL`, with record failed because runs/signoff.csv holds only the bench figures (pending tlpchk:record). The own reports of the table in section 2 were run on the present routed database. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst), and three runs that shortened the synthesis fan-out chains on the extractor paths gave -312.3 ps, -202.7 ps and -220.3 ps (runs/place_fanout.rst), within the 30 ps that resynthesis alone moves the figure, so the main line keeps its RTL. A tenth run rebuilt the 789 deepest synthesis fan-out trees as balanced trees before placement (`make place FANOUT_TREES=1`, runs/place_trees.rst): the walk loop, gather and egress families improved and TNS fell by 15%, but the done flag path of the walk lost 125 ps and the WNS was -237.1 ps, so the option stays off. Three more runs added RTL changes of the same function to the trees (the walk's done flag, the scan's last column and the gather's prefix count, side branch `done_last`, runs/place_done_last.rst): the failing endpoints fell to 647, but each change moved the worst path to another family, and the WNS stayed between -212.1 and -234.6 ps. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
+The block is not signed off. The RTL was frozen at commit 187c051 (runs/rtl_freeze.rst) and has changed since only where a report called for it: the register names of commits 7211891 and fde3b8a, after which the sign-off's `rtl` check proves every output, register and macro input of the floorplan, clock-tree and routed databases equal to the RTL, where 12,151 register next states had differed, and equiv, structure, crossings and gatesim pass on the clock-tree database (runs/rtl_names.rst). Run flow_pass_10 took that RTL from an empty build/ to the GDS (runs/flow_pass_10.rst): 309,544 tracks of global route overflow and 591,493 detailed-route violations, against 363,025 and 705,869 before, with placement, grid and macros passing on the routed database. `make signoff` on it (run signoff_pass_11, runs/signoff_pass_11.rst) passed 21 groups, among them rtl, equiv, gatesim, crossings, grid, placement, power and IR, and left mutants, DRC (22,529 markers), LVS (2,467 shorts), slack (setup -820.7 ps at SS, hold -401.8 ps at FF) and electrical (16,013 pins over the slew limit) open; its clocks check gave port skew of 186.8 ps on `link_clk` against 47.1 ps, its routing check passed 3 of 44 items, and its verdict was `SIGNOFF FAIL`, with record failed because runs/signoff.csv holds only the bench figures (pending tlpchk:record). The own reports of the table in section 2 were run on the present routed database. Run flow_pass_9, `make signoff` from a fresh clone of commit 42c8265 with the stage cache of run flow_pass_8, gave the last complete report in both modes at SS, TT and FF in 4 h 2 min (runs/flow_pass_9.rst): `SIGNOFF FAIL`, with 20 groups passed, record failed for want of runs/signoff.csv (now committed), and mutants, rtl, routing, DRC, LVS, slack, clocks and electrical open. The own reports give every figure: utilization, SLVT share, hold-buffer share, gate levels, gated share, the four-state check and the scan shift through all 16 chains pass, while insertion (1,542.5 ps at SS), skew and the gate-enable setup miss. The layout misses follow from the east-west overflow of review finding R28, which the size of the extractor drives. Placement of the present RTL gives -215.0 ps at SS (run flow_pass_10), a sixth attempt at the placed target, timing-driven global placement with the synthesis buffers kept, gave -223.6 ps (runs/place_timing_driven.rst), and three runs that shortened the synthesis fan-out chains on the extractor paths gave -312.3 ps, -202.7 ps and -220.3 ps (runs/place_fanout.rst), within the 30 ps that resynthesis alone moves the figure, so the main line keeps its RTL. A tenth run rebuilt the 789 deepest synthesis fan-out trees as balanced trees before placement (`make place FANOUT_TREES=1`, runs/place_trees.rst): the walk loop, gather and egress families improved and TNS fell by 15%, but the done flag path of the walk lost 125 ps and the WNS was -237.1 ps, so the option stays off. Three more runs added RTL changes of the same function to the trees (the walk's done flag, the scan's last column and the gather's prefix count, side branch `done_last`, runs/place_done_last.rst): the failing endpoints fell to 647, but each change moved the worst path to another family, and the WNS stayed between -212.1 and -234.6 ps. A revision of the plan for R28 and R29 (plan section 12) was reviewed (R30 to R43) and built to placement on side branches (runs/revision_trial.rst), but setup after placement was 117 ps worse and the front must still shrink, so the main line keeps the design of sections 1 to 11. The state of each part is listed here.
 
 | Part | State |
 |---|---|
