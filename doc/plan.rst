@@ -66,10 +66,10 @@ extractor or egress is behind. The macros are never read for egress. At line
 rate with the extractor keeping pace no reads are needed at all. When a dense
 flit or an egress stall has left flits in the hold buffer, each of them costs
 one read, and a read can use every cycle without a write. A read-back flit
-holds its window entry for six cycles from the cycle that frees it (read issue,
-load, decode, scan, walk, gather), so four entries give the read path more than
-line rate and the backlog drains in the cycles that the 1,024 Gb/s line leaves
-idle.
+holds its window entry for seven cycles from the cycle that frees it (read
+issue, load, decode, two scan stages, walk, gather), so four entries give the
+read path 4/7 of a flit a cycle, more than line rate, and the backlog drains in
+the cycles that the 1,024 Gb/s line leaves idle.
 
 3.2 Extractor
 -------------
@@ -85,6 +85,19 @@ end ``p + size``. The suffix scan then computes for every position ``p``:
 Both are segmented suffix scans of six levels, so NOP runs and prefixes cost the
 walk nothing (review finding R1). ``next`` is kept as an 11-bit end, and a
 7-bit copy saturated at 59 is used inside the walk loop.
+
+The scan takes two cycles, each with its own stage register. The first holds
+the two scans and the flit's tail (the position after its last DW that is not
+a NOP). The second forms the walk tables from them: the saturated ``next``,
+the last flag of each position, the state that a last TLP leaves to the next
+flit, and two columns that the walk would otherwise build from the tables in
+its first cycle, the position two hops on and the done flag (the last flag of
+the TLP found ``LANES - 1`` hops on). The walk's done flag is then one select
+of a registered column by the head, and no select over the tables lies
+between the table register and the walk's group register. The first stage
+takes a decoded flit when it is empty or moves on in the same cycle, and the
+second takes the first stage's flit when the walk frees the tables or the
+table register is empty, so back-to-back flits pass at one a cycle.
 
 The walk holds the carried state of the stream between flits: an 11-bit count
 of DWs left in the current TLP (R4), and an open flag for a TLP whose start is
@@ -164,22 +177,23 @@ Cycle  Step
 1      beat 1 presented, beat 0 moved to the staging register
 2      flit complete, hold-buffer write, flit loaded into a window entry
 3      decode
-4      suffix scan
-5      walk, starts registered
-6      gather into the lane input registers, lane-gate enables decoded from
+4      suffix scans and tail
+5      walk tables, two-hop and done columns
+6      walk, starts registered
+7      gather into the lane input registers, lane-gate enables decoded from
        the registered starts, flit moved to a capture entry
-7      lane stage 1
-8      lane stage 2, verdicts registered
-9      verdicts written to the flit record
-10     drop scan, output register loaded with beat 0
-11     beat 0 on egress
-12     beat 1 on egress
+8      lane stage 1
+9      lane stage 2, verdicts registered
+10     verdicts written to the flit record
+11     drop scan, output register loaded with beat 0
+12     beat 0 on egress
+13     beat 1 on egress
 =====  ==========================================================================
 
-Each beat therefore leaves 11 cycles after it is presented, against the limit of
-14. A flit of four TLPs takes a second walk cycle and leaves in 12 cycles. A
+Each beat therefore leaves 12 cycles after it is presented, against the limit of
+14. A flit of four TLPs takes a second walk cycle and leaves in 13 cycles. A
 header record that runs into the next flit needs that flit's first 8 DWs in the
-window at cycle 6, and the next flit is loaded at cycle 4, so
+window at cycle 7, and the next flit is loaded at cycle 4, so
 back-to-back traffic adds no cycle. When the next flit is late, the flit waits
 for it. A flit that is read back from the hold buffer is read in the first cycle
 without a write after a window entry frees, reaches the window one cycle later,

@@ -68,11 +68,13 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0][15:0]            table_next;
   logic [TLP_DWS-1:0][5:0]             table_start;
   logic [TLP_DWS-1:0]                  table_late;
-  logic [TLP_DWS-1:0]                  table_last;
   logic [TLP_DWS-1:0]                  table_open;
   logic [TLP_DWS-1:0][10:0]            table_count;
   logic [TLP_DWS-1:0]                  table_through;
   logic [TLP_DWS-1:0]                  table_exact;
+  logic [TLP_DWS-1:0]                  table_done;
+  logic [TLP_DWS-1:0][5:0]             table_jump;
+  logic                                scan_busy;
 
   // Groups
   logic                                group_valid;
@@ -135,7 +137,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   );
 
   // ==========================================================================
-  // Suffix scan, cycle 4
+  // Suffix scan, cycles 4 and 5
   // ==========================================================================
 
   tlpchk_scan u_scan (
@@ -157,15 +159,17 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .table_next    (table_next),
     .table_start   (table_start),
     .table_late    (table_late),
-    .table_last    (table_last),
     .table_open    (table_open),
     .table_count   (table_count),
     .table_through (table_through),
-    .table_exact   (table_exact)
+    .table_exact   (table_exact),
+    .table_done    (table_done),
+    .table_jump    (table_jump),
+    .busy          (scan_busy)
   );
 
   // ==========================================================================
-  // Walk, cycle 5
+  // Walk, cycle 6
   // ==========================================================================
 
   tlpchk_walk u_walk (
@@ -179,11 +183,12 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .table_next        (table_next),
     .table_start       (table_start),
     .table_late        (table_late),
-    .table_last        (table_last),
     .table_open        (table_open),
     .table_count       (table_count),
     .table_through     (table_through),
     .table_exact       (table_exact),
+    .table_done        (table_done),
+    .table_jump        (table_jump),
     .group_valid       (group_valid),
     .group_last        (group_last),
     .group_slot_valid  (group_slot_valid),
@@ -199,7 +204,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   );
 
   // ==========================================================================
-  // Gather, cycle 6
+  // Gather, cycle 7
   // ==========================================================================
 
   tlpchk_gather u_gather (
@@ -221,6 +226,6 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .record_pos        (record_pos)
   );
 
-  assign busy = window_busy || decode_busy || walk_busy;
+  assign busy = window_busy || decode_busy || scan_busy || walk_busy;
 
 endmodule

@@ -35,6 +35,8 @@ module tlpchk_gather import tlpchk_pkg::*; (
   logic [LANES-1:0][5:0]               lane_start;
   logic                                needs_next;
   logic [LANES-1:0][KEPT_DWS*32-1:0]   record;
+  logic [VIEW_DWS-1:0]                 view_header;
+  logic [LANES-1:0][6:0]               record_header;
 
   // ==========================================================================
   // Starts
@@ -62,6 +64,17 @@ module tlpchk_gather import tlpchk_pkg::*; (
   // Records
   // ==========================================================================
 
+  // A view DW is a header DW when it is neither a NOP nor a prefix. The
+  // flags are shifted with the data, so the prefix count needs no type
+  // compare after the shifter.
+  always_comb begin
+    for (int dw = 0; dw < VIEW_DWS; dw++) begin
+      logic [7:0] kind;
+      kind            = view[32*dw +: 8];
+      view_header[dw] = (kind != 8'h00) && (kind[7:5] != 3'b100);
+    end
+  end
+
   // Three radix-4 levels, each an AND-OR select on a one-hot decode of two
   // start bits (5:4, 3:2, 1:0). A level keeps only the DWs that the levels
   // after it can still bring to record DWs 0 to 8, and a start ends at DW 58,
@@ -72,6 +85,8 @@ module tlpchk_gather import tlpchk_pkg::*; (
     logic [3:0]  low_hot;
     logic [31:0] by_high [MIDDLE_DWS];
     logic [31:0] by_middle [LOW_DWS];
+    logic [MIDDLE_DWS-1:0] flag_by_high;
+    logic [LOW_DWS-1:0]    flag_by_middle;
 
     always_comb begin
       for (int pick = 0; pick < 4; pick++) begin
@@ -81,18 +96,29 @@ module tlpchk_gather import tlpchk_pkg::*; (
       end
 
       for (int dw = 0; dw < MIDDLE_DWS; dw++) begin
-        by_high[dw] = '0;
+        by_high[dw]      = '0;
+        flag_by_high[dw] = 1'b0;
         for (int pick = 0; pick < 4; pick++) begin
           if (dw + 16 * pick < VIEW_DWS) begin
-            by_high[dw] = by_high[dw] | ({32{high_hot[pick]}} & view[32*(dw + 16*pick) +: 32]);
+            by_high[dw]      = by_high[dw] | ({32{high_hot[pick]}} & view[32*(dw + 16*pick) +: 32]);
+            flag_by_high[dw] = flag_by_high[dw] | (high_hot[pick] && view_header[dw + 16*pick]);
           end
         end
       end
 
       for (int dw = 0; dw < LOW_DWS; dw++) begin
-        by_middle[dw] = '0;
+        by_middle[dw]      = '0;
+        flag_by_middle[dw] = 1'b0;
         for (int pick = 0; pick < 4; pick++) begin
-          by_middle[dw] = by_middle[dw] | ({32{middle_hot[pick]}} & by_high[dw + 4*pick]);
+          by_middle[dw]      = by_middle[dw] | ({32{middle_hot[pick]}} & by_high[dw + 4*pick]);
+          flag_by_middle[dw] = flag_by_middle[dw] | (middle_hot[pick] && flag_by_high[dw + 4*pick]);
+        end
+      end
+
+      for (int dw = 0; dw < 7; dw++) begin
+        record_header[lane][dw] = 1'b0;
+        for (int pick = 0; pick < 4; pick++) begin
+          record_header[lane][dw] = record_header[lane][dw] | (low_hot[pick] && flag_by_middle[dw + pick]);
         end
       end
 
@@ -115,9 +141,7 @@ module tlpchk_gather import tlpchk_pkg::*; (
       record_pos[lane]    = lane_start[lane];
       record_prefix[lane] = 3'd7;
       for (int offset = 6; offset >= 0; offset--) begin
-        logic [7:0] kind;
-        kind = record[lane][32*offset +: 8];
-        if ((kind != 8'h00) && (kind[7:5] != 3'b100)) begin
+        if (record_header[lane][offset]) begin
           record_prefix[lane] = 3'(offset);
         end
       end

@@ -26,15 +26,19 @@ module tlpchk_scan import tlpchk_pkg::*; (
   output logic [TLP_DWS-1:0][15:0]      table_next,
   output logic [TLP_DWS-1:0][5:0]       table_start,
   output logic [TLP_DWS-1:0]            table_late,
-  output logic [TLP_DWS-1:0]            table_last,
   output logic [TLP_DWS-1:0]            table_open,
   output logic [TLP_DWS-1:0][10:0]      table_count,
   output logic [TLP_DWS-1:0]            table_through,
-  output logic [TLP_DWS-1:0]            table_exact
+  output logic [TLP_DWS-1:0]            table_exact,
+  output logic [TLP_DWS-1:0]            table_done,
+  output logic [TLP_DWS-1:0][5:0]       table_jump,
+
+  output logic                          busy
 );
 
-  localparam int         LEVELS = 6;
-  localparam logic [5:0] NONE   = 6'(TLP_DWS);
+  localparam int         LEVELS  = 6;
+  localparam int         HOPS    = LANES - 1;
+  localparam logic [5:0] NONE    = 6'(TLP_DWS);
 
   logic [TLP_DWS-1:0]            start_found [LEVELS+1];
   logic [TLP_DWS-1:0][5:0]       start_value [LEVELS+1];
@@ -42,6 +46,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0]            end_found   [LEVELS+1];
   logic [TLP_DWS-1:0][11:0]      end_value   [LEVELS+1];
 
+  // Scan results
   logic [5:0]                    tail;
   logic [TLP_DWS-1:0][5:0]       start;
   logic [TLP_DWS-1:0]            late;
@@ -50,6 +55,19 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0]            tail_hot;
   logic [TLP_DWS-1:0][10:0]      tlp_end;
   logic [TLP_DWS-1:0]            past;
+
+  // Scanned stage register
+  logic                          scanned_valid;
+  logic                          scanned_load;
+  logic                          scanned_clk;
+  logic [SEQ_BITS-1:0]           scanned_seq;
+  logic [5:0]                    scanned_tail;
+  logic [TLP_DWS-1:0]            scanned_late;
+  logic [TLP_DWS-1:0]            scanned_found;
+  logic [TLP_DWS-1:0][10:0]      scanned_end;
+  logic [TLP_DWS-1:0]            scanned_past;
+
+  // Walk columns
   logic [TLP_DWS-1:0][5:0]       next;
   logic [TLP_DWS-1:0][15:0]      next_hot;
   logic [TLP_DWS-1:0]            last;
@@ -57,12 +75,18 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0][10:0]      count;
   logic [TLP_DWS-1:0]            through;
   logic [TLP_DWS-1:0]            exact;
+  logic [TLP_DWS-1:0]            done;
+  logic [TLP_DWS-1:0][5:0]       jump;
+  logic                          table_load;
   logic                          table_clk;
 
-  assign in_take = in_valid && (!table_valid || table_free);
+  // The scanned stage moves on when the table register is empty or freed in
+  // the same cycle, and the decoded flit moves in behind it
+  assign table_load = scanned_valid && (!table_valid || table_free);
+  assign in_take    = in_valid && (!scanned_valid || table_load);
 
   // ==========================================================================
-  // Segmented suffix scans
+  // Segmented suffix scans, cycle 4
   // ==========================================================================
 
   // start: first DW at or after p that is not a NOP, with its late flag.
@@ -109,15 +133,8 @@ module tlpchk_scan import tlpchk_pkg::*; (
     end
   end
 
-  // ==========================================================================
-  // Walk columns
-  // ==========================================================================
-
-  // The walk pointer is the end saturated at 59, held as two one-hot digits:
-  // bits 7:0 one-hot of p[2:0] and bits 15:8 one-hot of p[5:3]. Past the tail
-  // every DW is a NOP, so a hop that lands there ends the walk of the flit.
   // The tail is encoded from the last DW that is not a NOP, which the start
-  // scan finds in six levels, to keep a ripple off the last flags.
+  // scan finds in six levels, to keep a ripple off the last flags
   always_comb begin
     for (int position = 0; position < TLP_DWS; position++) begin
       if (position + 1 < TLP_DWS) begin
@@ -131,19 +148,60 @@ module tlpchk_scan import tlpchk_pkg::*; (
     for (int position = 0; position < TLP_DWS; position++) begin
       tail = tail | ({6{tail_hot[position]}} & 6'(position + 1));
     end
+  end
 
+  // ==========================================================================
+  // Scanned stage register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scanned_valid <= 1'b0;
+    end else if (in_take) begin
+      scanned_valid <= 1'b1;
+    end else if (table_load) begin
+      scanned_valid <= 1'b0;
+    end
+  end
+
+  assign scanned_load = in_take;
+
+  tlpchk_clock_gate u_entry_gate_scanned (
+    .clk         (clk),
+    .enable      (scanned_load),
+    .test_enable (scan_en),
+    .gated_clk   (scanned_clk)
+  );
+
+  always_ff @(posedge scanned_clk) begin
+    scanned_seq   <= in_seq;
+    scanned_tail  <= tail;
+    scanned_late  <= late;
+    scanned_found <= found;
+    scanned_end   <= tlp_end;
+    scanned_past  <= past;
+  end
+
+  // ==========================================================================
+  // Walk columns, cycle 5
+  // ==========================================================================
+
+  // The walk pointer is the end saturated at 59, held as two one-hot digits:
+  // bits 7:0 one-hot of p[2:0] and bits 15:8 one-hot of p[5:3]. Past the tail
+  // every DW is a NOP, so a hop that lands there ends the walk of the flit.
+  always_comb begin
     for (int position = 0; position < TLP_DWS; position++) begin
-      if (!found[position] || past[position]) begin
+      if (!scanned_found[position] || scanned_past[position]) begin
         next[position] = NONE;
       end else begin
-        next[position] = tlp_end[position][5:0];
+        next[position] = scanned_end[position][5:0];
       end
 
       next_hot[position]                              = '0;
       next_hot[position][{1'b0, next[position][2:0]}] = 1'b1;
       next_hot[position][{1'b1, next[position][5:3]}] = 1'b1;
 
-      last[position] = (next[position] >= tail);
+      last[position] = (next[position] >= scanned_tail);
     end
   end
 
@@ -159,63 +217,128 @@ module tlpchk_scan import tlpchk_pkg::*; (
     for (int position = 0; position < TLP_DWS; position++) begin
       logic [6:0] low;
 
-      low               = {1'b0, tlp_end[position][5:0]} + 7'd5;
-      open[position]    = !found[position];
+      low               = {1'b0, scanned_end[position][5:0]} + 7'd5;
+      open[position]    = !scanned_found[position];
       count[position]   = '0;
       through[position] = 1'b0;
       exact[position]   = 1'b0;
-      if (found[position] && past[position]) begin
-        count[position]   = {tlp_end[position][10:6] - {4'd0, !low[6]}, low[5:0]};
-        through[position] = (tlp_end[position] >= 11'(2 * TLP_DWS));
-        exact[position]   = (tlp_end[position] == 11'(TLP_DWS));
+      if (scanned_found[position] && scanned_past[position]) begin
+        count[position]   = {scanned_end[position][10:6] - {4'd0, !low[6]}, low[5:0]};
+        through[position] = (scanned_end[position] >= 11'(2 * TLP_DWS));
+        exact[position]   = (scanned_end[position] == 11'(TLP_DWS));
       end
     end
   end
 
+  // The done column holds, for each position, the last flag of the TLP found
+  // HOPS hops on, so a walk cycle that starts there ends the flit when it is
+  // set. The jump column holds the position two hops on. Both are built here
+  // from the columns above and registered with them, which keeps every
+  // select over the tables off the walk's first cycle of a flit. Position 59
+  // absorbs every hop after the end of the flit.
+  function automatic logic pick_column_bit(input logic [TLP_DWS:0] column,
+                                           input logic [15:0]      index);
+    logic value;
+    value = 1'b0;
+    for (int high = 0; high < 8; high++) begin
+      logic group;
+      group = 1'b0;
+      for (int low = 0; low < 8; low++) begin
+        if (8 * high + low <= TLP_DWS) begin
+          group = group | (index[low] && column[8 * high + low]);
+        end
+      end
+      value = value | (index[8 + high] && group);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [5:0] pick_column_value(input logic [TLP_DWS:0][5:0] column,
+                                                   input logic [15:0]           index);
+    logic [5:0] value;
+    value = '0;
+    for (int high = 0; high < 8; high++) begin
+      logic [5:0] group;
+      group = '0;
+      for (int low = 0; low < 8; low++) begin
+        if (8 * high + low <= TLP_DWS) begin
+          group = group | ({6{index[low]}} & column[8 * high + low]);
+        end
+      end
+      value = value | ({6{index[8 + high]}} & group);
+    end
+    return value;
+  endfunction
+
+  for (genvar step = 0; step <= HOPS; step++) begin : g_ahead
+    logic [TLP_DWS-1:0] column;
+
+    if (step == 0) begin : g_last
+      assign column = last;
+    end else begin : g_hop
+      for (genvar entry = 0; entry < TLP_DWS; entry++) begin : g_entry
+        assign column[entry] = pick_column_bit({1'b1, g_ahead[step-1].column}, next_hot[entry]);
+      end
+    end
+  end
+
+  assign done = g_ahead[HOPS].column;
+
+  for (genvar entry = 0; entry < TLP_DWS; entry++) begin : g_jump
+    assign jump[entry] = pick_column_value({NONE, next}, next_hot[entry]);
+  end
+
   // ==========================================================================
-  // Stage register
+  // Table register
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid <= 1'b0;
-    end else if (in_take) begin
+    end else if (table_load) begin
       table_valid <= 1'b1;
     end else if (table_free) begin
       table_valid <= 1'b0;
     end
   end
 
-  // The table register is clocked through a gate on in_take, so the walk's
+  // The table register is clocked through a gate on its load, so the walk's
   // done flag drives one gate enable instead of a select on every bit
   tlpchk_clock_gate u_entry_gate_table (
     .clk         (clk),
-    .enable      (in_take),
+    .enable      (table_load),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );
 
   always_ff @(posedge table_clk) begin
-    table_seq     <= in_seq;
-    table_tail    <= tail;
+    table_seq     <= scanned_seq;
+    table_tail    <= scanned_tail;
     table_next    <= next_hot;
-    table_late    <= late;
-    table_last    <= last;
+    table_late    <= scanned_late;
     table_open    <= open;
     table_count   <= count;
     table_through <= through;
     table_exact   <= exact;
+    table_done    <= done;
+    table_jump    <= jump;
   end
 
   // A start found at or after p lies between p and NONE, so the high bits
-  // that p shares with NONE never change and only the low bits are held
+  // that p shares with NONE never change and only the low bits are held, in
+  // both registers
   for (genvar position = 0; position < TLP_DWS; position++) begin : g_start
     localparam int VARY = $clog2((position ^ TLP_DWS) + 1);
 
+    logic [VARY-1:0] scanned_held;
     logic [VARY-1:0] held;
 
+    always_ff @(posedge scanned_clk) begin
+      scanned_held <= start[position][VARY-1:0];
+    end
+
     always_ff @(posedge table_clk) begin
-      held <= start[position][VARY-1:0];
+      held <= scanned_held;
     end
 
     if (VARY < 6) begin : g_fixed
@@ -224,5 +347,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
       assign table_start[position] = held;
     end
   end
+
+  assign busy = scanned_valid;
 
 endmodule

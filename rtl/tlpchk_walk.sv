@@ -16,11 +16,12 @@ module tlpchk_walk import tlpchk_pkg::*; (
   input  logic [TLP_DWS-1:0][15:0]      table_next,
   input  logic [TLP_DWS-1:0][5:0]       table_start,
   input  logic [TLP_DWS-1:0]            table_late,
-  input  logic [TLP_DWS-1:0]            table_last,
   input  logic [TLP_DWS-1:0]            table_open,
   input  logic [TLP_DWS-1:0][10:0]      table_count,
   input  logic [TLP_DWS-1:0]            table_through,
   input  logic [TLP_DWS-1:0]            table_exact,
+  input  logic [TLP_DWS-1:0]            table_done,
+  input  logic [TLP_DWS-1:0][5:0]       table_jump,
 
   // Group of starts to the gather, in walk order
   output logic                          group_valid,
@@ -82,7 +83,6 @@ module tlpchk_walk import tlpchk_pkg::*; (
 
   // Tables with the end entry
   logic [ENTRIES-1:0][15:0]      next_column;
-  logic [ENTRIES-1:0][5:0]       value_column;
   logic [ENTRIES-1:0][5:0]       jump_column;
   logic [ENTRIES-1:0]            done_column;
   logic [ENTRIES-1:0][5:0]       start_column;
@@ -135,20 +135,6 @@ module tlpchk_walk import tlpchk_pkg::*; (
     hot[{1'b0, value[2:0]}] = 1'b1;
     hot[{1'b1, value[5:3]}] = 1'b1;
     return hot;
-  endfunction
-
-  function automatic logic [5:0] from_hot(input logic [15:0] hot);
-    logic [5:0] value;
-    value = '0;
-    for (int digit = 0; digit < 8; digit++) begin
-      if (hot[digit]) begin
-        value[2:0] = value[2:0] | 3'(digit);
-      end
-      if (hot[8 + digit]) begin
-        value[5:3] = value[5:3] | 3'(digit);
-      end
-    end
-    return value;
   endfunction
 
   function automatic logic is_at(input logic [15:0] hot, input int value);
@@ -285,17 +271,10 @@ module tlpchk_walk import tlpchk_pkg::*; (
     ending_column[TLP_DWS] = '0;
   end
 
-  // Two hops from each position, from the tables only. It is held in binary
-  // to keep the column small, and decoded after the select.
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_value
-    assign value_column[entry] = from_hot(next_column[entry]);
-  end
-
-  for (genvar entry = 0; entry < TLP_DWS; entry++) begin : g_jump
-    assign jump_column[entry] = pick_start(value_column, next_column[entry]);
-  end
-
-  assign jump_column[TLP_DWS] = DONE;
+  // The scan registers the position two hops on and the done flag of each
+  // position with the tables
+  assign jump_column = {DONE, table_jump};
+  assign done_column = {1'b1, table_done};
 
   // ==========================================================================
   // Walk loop
@@ -388,22 +367,8 @@ module tlpchk_walk import tlpchk_pkg::*; (
 
   // A group ends the flit when no TLP starts after its last search position.
   // The done flag frees the tables and so enables the scan and decode
-  // registers. It is read from the head with one select of a column that
-  // holds, for each position, the last flag of the TLP found HOPS hops on.
-  // The column depends on the tables only, so it runs beside the head logic.
-  for (genvar step = 0; step <= HOPS; step++) begin : g_ahead
-    logic [TLP_DWS-1:0] column;
-
-    if (step == 0) begin : g_last
-      assign column = table_last;
-    end else begin : g_hop
-      for (genvar entry = 0; entry < TLP_DWS; entry++) begin : g_entry
-        assign column[entry] = pick_bit({1'b1, g_ahead[step-1].column}, next_column[entry]);
-      end
-    end
-  end
-
-  assign done_column = {1'b1, g_ahead[HOPS].column};
+  // registers. It is one select by the head of the done column, which holds
+  // for each position the last flag of the TLP found HOPS hops on.
   assign done        = pick_bit(done_column, head[DONE_COPY]);
   assign end_before  = first && (carry_open ? !is_at(head[SLOT_COPY], TLP_DWS) : carry_ends);
 

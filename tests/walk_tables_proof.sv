@@ -6,7 +6,9 @@
 // The decode and scan stages with free inputs, including scan_en. The output
 // holds in every reachable state from a start of zeros when every table entry
 // is zero or points forward: the TLP found from entry p ends at p + 3 or
-// later, or the entry holds 59. The walk's done and jump columns select
+// later, or the entry holds 59. The ends held in the scan's first stage
+// obey the same bound, which the induction needs because that stage can hold
+// a flit for any number of cycles. The scan's done and jump columns select
 // over all 60 entries for every p, and their terms for a lower position can
 // therefore never change an output.
 module walk_tables_proof import tlpchk_pkg::*; #(
@@ -43,13 +45,16 @@ module walk_tables_proof import tlpchk_pkg::*; #(
   logic [TLP_DWS-1:0][15:0]     table_next;
   logic [TLP_DWS-1:0][5:0]      table_start;
   logic [TLP_DWS-1:0]           table_late;
-  logic [TLP_DWS-1:0]           table_last;
   logic [TLP_DWS-1:0]           table_open;
   logic [TLP_DWS-1:0][10:0]     table_count;
   logic [TLP_DWS-1:0]           table_through;
   logic [TLP_DWS-1:0]           table_exact;
+  logic [TLP_DWS-1:0]           table_done;
+  logic [TLP_DWS-1:0][5:0]      table_jump;
+  logic                         scan_busy;
 
   logic                         ends_forward;
+  logic                         scanned_forward;
   logic                         tables_forward;
 
   tlpchk_decode u_decode (
@@ -90,11 +95,13 @@ module walk_tables_proof import tlpchk_pkg::*; #(
     .table_next    (table_next),
     .table_start   (table_start),
     .table_late    (table_late),
-    .table_last    (table_last),
     .table_open    (table_open),
     .table_count   (table_count),
     .table_through (table_through),
-    .table_exact   (table_exact)
+    .table_exact   (table_exact),
+    .table_done    (table_done),
+    .table_jump    (table_jump),
+    .busy          (scan_busy)
   );
 
   // Decoded ends
@@ -104,6 +111,18 @@ module walk_tables_proof import tlpchk_pkg::*; #(
       if (out_header[position] && !out_past[position] &&
           !(out_end[position] >= 11'(position + HOP) && out_end[position] < 11'(TLP_DWS))) begin
         ends_forward = 1'b0;
+      end
+    end
+  end
+
+  // Scanned ends
+  always_comb begin
+    scanned_forward = 1'b1;
+    for (int position = 0; position < TLP_DWS; position++) begin
+      if (u_scan.scanned_found[position] && !u_scan.scanned_past[position] &&
+          !(u_scan.scanned_end[position] >= 11'(position + HOP) &&
+            u_scan.scanned_end[position] < 11'(TLP_DWS))) begin
+        scanned_forward = 1'b0;
       end
     end
   end
@@ -134,6 +153,6 @@ module walk_tables_proof import tlpchk_pkg::*; #(
     end
   end
 
-  assign holds = ends_forward && tables_forward;
+  assign holds = ends_forward && scanned_forward && tables_forward;
 
 endmodule
