@@ -89,6 +89,7 @@ module tlpchk import tlpchk_pkg::*; (
   logic [LANES-1:0][2:0]             record_prefix;
   logic [LANES-1:0][SEQ_BITS-1:0]    record_seq;
   logic [LANES-1:0][5:0]             record_pos;
+  logic [LANES-1:0][5:0]             record_end;
   logic                              walk_valid;
   logic [SEQ_BITS-1:0]               walk_seq;
   logic [TLP_DWS-1:0]                walk_sop;
@@ -104,6 +105,7 @@ module tlpchk import tlpchk_pkg::*; (
   logic [LANES-1:0]                  verdict_valid;
   logic [LANES-1:0][SEQ_BITS-1:0]    verdict_seq;
   logic [LANES-1:0][5:0]             verdict_pos;
+  logic [LANES-1:0][5:0]             verdict_end;
   logic [LANES-1:0]                  verdict_drop;
   logic [LANES-1:0][4:0]             verdict_code;
   logic [LANES-1:0][2:0]             verdict_prefix;
@@ -115,7 +117,8 @@ module tlpchk import tlpchk_pkg::*; (
   logic                              head_complete;
   logic [TLP_DWS-1:0]                head_sop;
   logic [TLP_DWS-1:0]                head_eop;
-  logic [TLP_DWS-1:0]                head_drop_at_start;
+  logic [TLP_DWS-1:0]                head_drop;
+  logic [TLP_DWS-1:0]                head_lead;
   logic                              egress_busy;
   logic                              record_busy;
 
@@ -234,6 +237,7 @@ module tlpchk import tlpchk_pkg::*; (
     .record_prefix (record_prefix),
     .record_seq    (record_seq),
     .record_pos    (record_pos),
+    .record_end    (record_end),
     .walk_valid    (walk_valid),
     .walk_seq      (walk_seq),
     .walk_sop      (walk_sop),
@@ -268,12 +272,14 @@ module tlpchk import tlpchk_pkg::*; (
       .record_prefix  (record_prefix[lane]),
       .record_seq     (record_seq[lane]),
       .record_pos     (record_pos[lane]),
+      .record_end     (record_end[lane]),
       .rule_enable    (rule_enable),
       .mps            (mps),
       .tc_map         (tc_map),
       .verdict_valid  (verdict_valid[lane]),
       .verdict_seq    (verdict_seq[lane]),
       .verdict_pos    (verdict_pos[lane]),
+      .verdict_end    (verdict_end[lane]),
       .verdict_drop   (verdict_drop[lane]),
       .verdict_code   (verdict_code[lane]),
       .verdict_prefix (verdict_prefix[lane]),
@@ -300,12 +306,14 @@ module tlpchk import tlpchk_pkg::*; (
     .verdict_valid      (verdict_valid),
     .verdict_seq        (verdict_seq),
     .verdict_pos        (verdict_pos),
+    .verdict_end        (verdict_end),
     .verdict_drop       (verdict_drop),
     .head_seq           (head_seq),
     .head_complete      (head_complete),
     .head_sop           (head_sop),
     .head_eop           (head_eop),
-    .head_drop_at_start (head_drop_at_start),
+    .head_drop          (head_drop),
+    .head_lead          (head_lead),
     .busy               (record_busy)
   );
 
@@ -321,7 +329,8 @@ module tlpchk import tlpchk_pkg::*; (
     .head_complete      (head_complete),
     .head_sop           (head_sop),
     .head_eop           (head_eop),
-    .head_drop_at_start (head_drop_at_start),
+    .head_drop          (head_drop),
+    .head_lead          (head_lead),
     .eg_valid           (eg_valid),
     .eg_ready           (eg_ready),
     .eg_data            (eg_data),

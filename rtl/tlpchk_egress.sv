@@ -19,7 +19,8 @@ module tlpchk_egress import tlpchk_pkg::*; (
   input  logic                      head_complete,
   input  logic [TLP_DWS-1:0]        head_sop,
   input  logic [TLP_DWS-1:0]        head_eop,
-  input  logic [TLP_DWS-1:0]        head_drop_at_start,
+  input  logic [TLP_DWS-1:0]        head_drop,
+  input  logic [TLP_DWS-1:0]        head_lead,
 
   // Egress port
   output logic                      eg_valid,
@@ -34,7 +35,6 @@ module tlpchk_egress import tlpchk_pkg::*; (
 );
 
   localparam int ENTRIES    = 3;
-  localparam int LEVELS     = $clog2(TLP_DWS);
   localparam int BEAT1_DWS  = TLP_DWS - BEAT_DWS;
 
   logic [FLIT_DWS*32-1:0]   entry_data [ENTRIES];
@@ -53,8 +53,6 @@ module tlpchk_egress import tlpchk_pkg::*; (
   logic                     advance;
   logic                     release_flit;
 
-  logic [TLP_DWS-1:0]       scan_set   [LEVELS+1];
-  logic [TLP_DWS-1:0]       scan_value [LEVELS+1];
   logic [TLP_DWS-1:0]       flit_drop;
   logic                     carry_next;
 
@@ -107,33 +105,14 @@ module tlpchk_egress import tlpchk_pkg::*; (
   end
 
   // ==========================================================================
-  // Drop scan
+  // Drop marks
   // ==========================================================================
 
-  // Segmented scan over the flit: a start loads its verdict, the DW after an
-  // end loads zero, and the state carried from the previous flit fills the
-  // DWs before the first of these. Kogge-Stone form keeps it to six levels.
+  // The record marks the DWs of every dropped TLP that starts in the flit,
+  // and the lead DWs take the mark carried from the previous flit
   always_comb begin
-    scan_set[0][0] = head_sop[0];
-    for (int dw = 1; dw < TLP_DWS; dw++) begin
-      scan_set[0][dw] = head_sop[dw] || head_eop[dw-1];
-    end
-    scan_value[0] = head_sop & head_drop_at_start;
-
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int dw = 0; dw < TLP_DWS; dw++) begin
-        if ((dw >= (1 << level)) && !scan_set[level][dw]) begin
-          scan_set[level+1][dw]   = scan_set[level][dw - (1 << level)];
-          scan_value[level+1][dw] = scan_value[level][dw - (1 << level)];
-        end else begin
-          scan_set[level+1][dw]   = scan_set[level][dw];
-          scan_value[level+1][dw] = scan_value[level][dw];
-        end
-      end
-    end
-
     for (int dw = 0; dw < TLP_DWS; dw++) begin
-      flit_drop[dw] = scan_set[LEVELS][dw] ? scan_value[LEVELS][dw] : carry_drop;
+      flit_drop[dw] = head_lead[dw] ? carry_drop : head_drop[dw];
     end
   end
 

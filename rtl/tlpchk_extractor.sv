@@ -20,6 +20,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   output logic [LANES-1:0][2:0]               record_prefix,
   output logic [LANES-1:0][SEQ_BITS-1:0]      record_seq,
   output logic [LANES-1:0][5:0]               record_pos,
+  output logic [LANES-1:0][5:0]               record_end,
 
   // Walk result
   output logic                                walk_valid,
@@ -81,6 +82,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic                                group_last;
   logic [LANES-1:0]                    group_slot_valid;
   logic [LANES-1:0][5:0]               group_start;
+  logic [LANES-1:0][5:0]               group_end;
   logic [LANES-1:0]                    group_late;
   logic                                group_take;
   logic                                walk_busy;
@@ -193,6 +195,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .group_last        (group_last),
     .group_slot_valid  (group_slot_valid),
     .group_start       (group_start),
+    .group_end         (group_end),
     .group_late        (group_late),
     .group_take        (group_take),
     .walk_valid        (walk_valid),
@@ -212,6 +215,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .group_last        (group_last),
     .group_slot_valid  (group_slot_valid),
     .group_start       (group_start),
+    .group_end         (group_end),
     .group_late        (group_late),
     .group_take        (group_take),
     .front_open        (front_open),
@@ -223,7 +227,8 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .record_dws        (record_dws),
     .record_prefix     (record_prefix),
     .record_seq        (record_seq),
-    .record_pos        (record_pos)
+    .record_pos        (record_pos),
+    .record_end        (record_end)
   );
 
   assign busy = window_busy || decode_busy || scan_busy || walk_busy;

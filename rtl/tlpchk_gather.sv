@@ -9,6 +9,7 @@ module tlpchk_gather import tlpchk_pkg::*; (
   input  logic                                group_last,
   input  logic [LANES-1:0]                    group_slot_valid,
   input  logic [LANES-1:0][5:0]               group_start,
+  input  logic [LANES-1:0][5:0]               group_end,
   input  logic [LANES-1:0]                    group_late,
   output logic                                group_take,
 
@@ -24,7 +25,8 @@ module tlpchk_gather import tlpchk_pkg::*; (
   output logic [LANES-1:0][KEPT_DWS*32-1:0]   record_dws,
   output logic [LANES-1:0][2:0]               record_prefix,
   output logic [LANES-1:0][SEQ_BITS-1:0]      record_seq,
-  output logic [LANES-1:0][5:0]               record_pos
+  output logic [LANES-1:0][5:0]               record_pos,
+  output logic [LANES-1:0][5:0]               record_end
 );
 
   localparam int VIEW_DWS   = TLP_DWS + LOOK_DWS;
@@ -139,6 +141,7 @@ module tlpchk_gather import tlpchk_pkg::*; (
       record_dws[lane]    = record[lane];
       record_seq[lane]    = front_seq;
       record_pos[lane]    = lane_start[lane];
+      record_end[lane]    = group_end[lane];
       record_prefix[lane] = 3'd7;
       for (int offset = 6; offset >= 0; offset--) begin
         if (record_header[lane][offset]) begin

@@ -26,6 +26,7 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   input  logic [LANES-1:0]              verdict_valid,
   input  logic [LANES-1:0][SEQ_BITS-1:0] verdict_seq,
   input  logic [LANES-1:0][5:0]         verdict_pos,
+  input  logic [LANES-1:0][5:0]         verdict_end,
   input  logic [LANES-1:0]              verdict_drop,
 
   // Record of the egress head flit
@@ -33,7 +34,8 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   output logic                          head_complete,
   output logic [TLP_DWS-1:0]            head_sop,
   output logic [TLP_DWS-1:0]            head_eop,
-  output logic [TLP_DWS-1:0]            head_drop_at_start,
+  output logic [TLP_DWS-1:0]            head_drop,
+  output logic [TLP_DWS-1:0]            head_lead,
 
   output logic                          busy
 );
@@ -41,7 +43,8 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   // Records are packed arrays, so that every record flop keeps its own name
   logic [FLITS-1:0][TLP_DWS-1:0] sop;
   logic [FLITS-1:0][TLP_DWS-1:0] eop;
-  logic [FLITS-1:0][TLP_DWS-1:0] drop_at_start;
+  logic [FLITS-1:0][TLP_DWS-1:0] drop;
+  logic [FLITS-1:0][TLP_DWS-1:0] lead;
   logic [FLITS-1:0][4:0]         starts;
   logic [FLITS-1:0][4:0]         verdicts;
   logic [FLITS-1:0]              walked;
@@ -50,13 +53,16 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   logic [FLITS-1:0]              complete;
   logic [FLITS-1:0][2:0]         verdict_count;
   logic [FLITS-1:0][TLP_DWS-1:0] drop_set;
+  logic [TLP_DWS-1:0]            walk_lead;
 
   // ==========================================================================
   // Verdicts by flit
   // ==========================================================================
 
   // Lanes may report for two flits in one cycle when a group waits for the
-  // next flit, so each record counts its own lanes
+  // next flit, so each record counts its own lanes. A dropped TLP marks every
+  // DW from its start to its end, or to DW 58 when it runs on, so egress
+  // needs no scan over the flit.
   always_comb begin
     for (int flit = 0; flit < FLITS; flit++) begin
       verdict_count[flit] = '0;
@@ -64,9 +70,9 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
       for (int lane = 0; lane < LANES; lane++) begin
         if (verdict_valid[lane] && (verdict_seq[lane] == SEQ_BITS'(flit))) begin
           verdict_count[flit] = verdict_count[flit] + 3'd1;
-          for (int pos = 0; pos < TLP_DWS; pos++) begin
-            if (verdict_drop[lane] && (verdict_pos[lane] == 6'(pos))) begin
-              drop_set[flit][pos] = 1'b1;
+          for (int dw = 0; dw < TLP_DWS; dw++) begin
+            if (verdict_drop[lane] && (verdict_pos[lane] <= 6'(dw)) && (6'(dw) < verdict_end[lane])) begin
+              drop_set[flit][dw] = 1'b1;
             end
           end
         end
@@ -104,19 +110,32 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   always_ff @(posedge clk) begin
     for (int flit = 0; flit < FLITS; flit++) begin
       if (load_valid && (load_seq == SEQ_BITS'(flit))) begin
-        drop_at_start[flit] <= '0;
+        drop[flit] <= '0;
       end else begin
-        drop_at_start[flit] <= drop_at_start[flit] | drop_set[flit];
+        drop[flit] <= drop[flit] | drop_set[flit];
       end
     end
   end
 
-  // The start and end vectors of each record load through a local gate on
-  // the record's walk
+  // The DWs ahead of the first start and of the DW after the first end
+  // belong to a TLP from an earlier flit, and take its drop mark
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int dw = 0; dw < TLP_DWS; dw++) begin
+      seen          = seen || walk_sop[dw];
+      walk_lead[dw] = !seen;
+      seen          = seen || walk_eop[dw];
+    end
+  end
+
+  // The start, end and lead vectors of each record load through a local gate
+  // on the record's walk
   for (genvar flit = 0; flit < FLITS; flit++) begin : g_record
     logic               walk_clk;
     logic [TLP_DWS-1:0] record_sop;
     logic [TLP_DWS-1:0] record_eop;
+    logic [TLP_DWS-1:0] record_lead;
 
     tlpchk_clock_gate u_entry_gate_walk (
       .clk         (clk),
@@ -126,12 +145,14 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
     );
 
     always_ff @(posedge walk_clk) begin
-      record_sop <= walk_sop;
-      record_eop <= walk_eop;
+      record_sop  <= walk_sop;
+      record_eop  <= walk_eop;
+      record_lead <= walk_lead;
     end
 
-    assign sop[flit] = record_sop;
-    assign eop[flit] = record_eop;
+    assign sop[flit]  = record_sop;
+    assign eop[flit]  = record_eop;
+    assign lead[flit] = record_lead;
   end
 
   // ==========================================================================
@@ -150,6 +171,7 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   assign head_complete      = complete[head_seq];
   assign head_sop           = sop[head_seq];
   assign head_eop           = eop[head_seq];
-  assign head_drop_at_start = drop_at_start[head_seq];
+  assign head_drop          = drop[head_seq];
+  assign head_lead          = lead[head_seq];
 
 endmodule

@@ -28,6 +28,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
   output logic                          group_last,
   output logic [LANES-1:0]              group_slot_valid,
   output logic [LANES-1:0][5:0]         group_start,
+  output logic [LANES-1:0][5:0]         group_end,
   output logic [LANES-1:0]              group_late,
   input  logic                          group_take,
 
@@ -115,7 +116,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
   logic                          group_end_before;
   logic                          group_end_at_last;
   logic [15:0]                   group_head;
-  logic [LANES-1:0][15:0]        group_end;
+  logic [LANES-1:0][15:0]        group_end_hot;
   logic [LANES-2:0][15:0]        group_end_held;
   logic [SEQ_BITS-1:0]           group_seq;
 
@@ -135,6 +136,20 @@ module tlpchk_walk import tlpchk_pkg::*; (
     hot[{1'b0, value[2:0]}] = 1'b1;
     hot[{1'b1, value[5:3]}] = 1'b1;
     return hot;
+  endfunction
+
+  function automatic logic [5:0] from_hot(input logic [15:0] hot);
+    logic [5:0] value;
+    value = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      if (hot[digit]) begin
+        value[2:0] = value[2:0] | 3'(digit);
+      end
+      if (hot[8 + digit]) begin
+        value[5:3] = value[5:3] | 3'(digit);
+      end
+    end
+    return value;
   endfunction
 
   function automatic logic is_at(input logic [15:0] hot, input int value);
@@ -466,7 +481,13 @@ module tlpchk_walk import tlpchk_pkg::*; (
     group_end_held <= slot_end;
   end
 
-  assign group_end = {g_copy[DONE_COPY].position, group_end_held};
+  assign group_end_hot = {g_copy[DONE_COPY].position, group_end_held};
+
+  // Position after each slot's TLP, 59 when it runs to the end of the flit,
+  // for the drop marks of egress
+  for (genvar index = 0; index < LANES; index++) begin : g_end
+    assign group_end[index] = from_hot(group_end_hot[index]);
+  end
 
   // ==========================================================================
   // Start and end marks
@@ -489,7 +510,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
         new_eop[entry] = 1'b1;
       end
       for (int index = 0; index < LANES; index++) begin
-        if (group_slot_valid[index] && is_at(group_end[index], entry + 1)) begin
+        if (group_slot_valid[index] && is_at(group_end_hot[index], entry + 1)) begin
           new_eop[entry] = 1'b1;
         end
       end
