@@ -55,6 +55,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0]            tail_hot;
   logic [TLP_DWS-1:0][10:0]      tlp_end;
   logic [TLP_DWS-1:0]            past;
+  logic [TLP_DWS-1:0]            found_last;
 
   // Scanned stage register
   logic                          scanned_valid;
@@ -66,11 +67,11 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0]            scanned_found;
   logic [TLP_DWS-1:0][10:0]      scanned_end;
   logic [TLP_DWS-1:0]            scanned_past;
+  logic [TLP_DWS-1:0]            scanned_last;
 
   // Walk columns
   logic [TLP_DWS-1:0][5:0]       next;
   logic [TLP_DWS-1:0][15:0]      next_hot;
-  logic [TLP_DWS-1:0]            last;
   logic [TLP_DWS-1:0]            open;
   logic [TLP_DWS-1:0][10:0]      count;
   logic [TLP_DWS-1:0]            through;
@@ -133,8 +134,28 @@ module tlpchk_scan import tlpchk_pkg::*; (
     end
   end
 
+  // The TLP found from p is the last of the flit when it runs past DW 58, or
+  // when no DW at or after its end is anything but a NOP. The second test is
+  // one select of the start scan's found flags by the end, which keeps the
+  // tail and a compare off the flag.
+  always_comb begin
+    for (int position = 0; position < TLP_DWS; position++) begin
+      logic [7:0] end_low;
+      logic [7:0] end_high;
+      logic       after_end;
+
+      end_low   = 8'(1) << tlp_end[position][2:0];
+      end_high  = 8'(1) << tlp_end[position][5:3];
+      after_end = 1'b0;
+      for (int dw = 0; dw < TLP_DWS; dw++) begin
+        after_end = after_end | (end_high[dw / 8] && end_low[dw % 8] && any_after[dw]);
+      end
+      found_last[position] = !found[position] || past[position] || !after_end;
+    end
+  end
+
   // The tail is encoded from the last DW that is not a NOP, which the start
-  // scan finds in six levels, to keep a ripple off the last flags
+  // scan finds in six levels
   always_comb begin
     for (int position = 0; position < TLP_DWS; position++) begin
       if (position + 1 < TLP_DWS) begin
@@ -180,6 +201,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
     scanned_found <= found;
     scanned_end   <= tlp_end;
     scanned_past  <= past;
+    scanned_last  <= found_last;
   end
 
   // ==========================================================================
@@ -200,8 +222,6 @@ module tlpchk_scan import tlpchk_pkg::*; (
       next_hot[position]                              = '0;
       next_hot[position][{1'b0, next[position][2:0]}] = 1'b1;
       next_hot[position][{1'b1, next[position][5:3]}] = 1'b1;
-
-      last[position] = (next[position] >= scanned_tail);
     end
   end
 
@@ -274,7 +294,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
     logic [TLP_DWS-1:0] column;
 
     if (step == 0) begin : g_last
-      assign column = last;
+      assign column = scanned_last;
     end else begin : g_hop
       for (genvar entry = 0; entry < TLP_DWS; entry++) begin : g_entry
         assign column[entry] = pick_column_bit({1'b1, g_ahead[step-1].column}, next_hot[entry]);

@@ -40,6 +40,8 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   output logic                          busy
 );
 
+  localparam int LEAD_LEVELS = $clog2(TLP_DWS);
+
   // Records are packed arrays, so that every record flop keeps its own name
   logic [FLITS-1:0][TLP_DWS-1:0] sop;
   logic [FLITS-1:0][TLP_DWS-1:0] eop;
@@ -118,15 +120,24 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   end
 
   // The DWs ahead of the first start and of the DW after the first end
-  // belong to a TLP from an earlier flit, and take its drop mark
+  // belong to a TLP from an earlier flit, and take its drop mark. A prefix OR
+  // in six levels finds them.
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int dw = 0; dw < TLP_DWS; dw++) begin
-      seen          = seen || walk_sop[dw];
-      walk_lead[dw] = !seen;
-      seen          = seen || walk_eop[dw];
+    logic [TLP_DWS-1:0] seen [LEAD_LEVELS+1];
+
+    seen[0][0] = walk_sop[0];
+    for (int dw = 1; dw < TLP_DWS; dw++) begin
+      seen[0][dw] = walk_sop[dw] || walk_eop[dw-1];
     end
+    for (int level = 0; level < LEAD_LEVELS; level++) begin
+      for (int dw = 0; dw < TLP_DWS; dw++) begin
+        seen[level+1][dw] = seen[level][dw];
+        if (dw >= (1 << level)) begin
+          seen[level+1][dw] = seen[level][dw] || seen[level][dw - (1 << level)];
+        end
+      end
+    end
+    walk_lead = ~seen[LEAD_LEVELS];
   end
 
   // The start, end and lead vectors of each record load through a local gate

@@ -48,21 +48,22 @@ module tlpchk_walk import tlpchk_pkg::*; (
   //
   // Every walk cycle takes up to LANES TLPs, from the search position that
   // follows the last TLP of the previous cycle. That position is LANES hops
-  // on, and the loop reaches it with LANES - 2 single hops and one select of
-  // a two-hop column, so it holds LANES - 1 selects. The starts, ends and
-  // carried state are all picked in the walk cycle itself, so the last walk
-  // cycle of a flit frees its tables and the next flit walks in the
-  // following cycle.
+  // on. At three and four lanes the loop reaches it, and every slot its
+  // search position, with at most two selects: one hop and the two-hop
+  // column, or the two-hop column from the head. The starts, ends and carried state are all picked in the walk
+  // cycle itself, so the last walk cycle of a flit frees its tables and the
+  // next flit walks in the following cycle.
   localparam int         ENTRIES = TLP_DWS + 1;
   localparam int         HOPS    = LANES - 1;
   localparam logic [5:0] DONE    = 6'(TLP_DWS);
 
   // The loop state is held in copies, each with its own share of the head's
-  // load: copies 0 to 3 pick a quarter of hop 1 each, one copy the done flag
-  // and one the slot 0 fields
-  localparam int         COPIES    = 6;
+  // load: copies 0 to 3 pick a quarter of hop 1 each, one copy the done flag,
+  // one the slot 0 fields and one the jump to hop 2
+  localparam int         COPIES    = 7;
   localparam int         DONE_COPY = 4;
   localparam int         SLOT_COPY = 5;
+  localparam int         JUMP_COPY = 6;
 
   typedef struct packed {
     logic        open;
@@ -343,8 +344,9 @@ module tlpchk_walk import tlpchk_pkg::*; (
 
   assign first = g_copy[SLOT_COPY].first_flag;
 
-  // Hop k is the search position of slot k. The hop after the group is taken
-  // two at a time from hop LANES - 2, to keep a select off the loop.
+  // Hop k is the search position of slot k. Every hop from the second on is
+  // taken two at a time with the jump column, so no output of the walk cycle
+  // is more than two selects after the head.
   for (genvar step = 0; step <= HOPS + 1; step++) begin : g_hop
     logic [15:0] at;
 
@@ -355,8 +357,8 @@ module tlpchk_walk import tlpchk_pkg::*; (
                   (pick_hot(next_column, head[1]) & 16'h00f0) |
                   (pick_hot(next_column, head[2]) & 16'h0f00) |
                   (pick_hot(next_column, head[3]) & 16'hf000);
-    end else if (step <= HOPS) begin : g_next
-      assign at = pick_hot(next_column, g_hop[step-1].at);
+    end else if (step == 2) begin : g_second
+      assign at = to_hot(pick_start(jump_column, head[JUMP_COPY]));
     end else begin : g_jump
       assign at = to_hot(pick_start(jump_column, g_hop[step-2].at));
     end
