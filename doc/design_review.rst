@@ -251,3 +251,48 @@ position, the credit count of 55 flits, the regional gate enables of the new
 stages, scan shift, the latency of flits with more TLPs than lanes, the slew
 of the east spine with its wide rule, the register distances to the pins, or
 the static IR drop over the moved macros.
+
+7 Review of the two-stage scan
+==============================
+
+The change that splits the suffix scan into a scan stage and a table stage,
+with the done and two-hop columns registered in the second (plan section 3.2),
+was reviewed by a reviewer who had no part in it, with the requirements, the
+plan, the interface specification and the integration notes. Cases were worked
+cycle by cycle and confirmed on the bench. The findings below were shown with a
+failing case. The latency figures of R7, R20 and R21 are 12 cycles with the
+change, 13 for a flit of four TLPs.
+
+=====  ===============================================  ========  ==========================================  ================================
+ID     Failing case                                     Severity  Fix                                         Cover
+=====  ===============================================  ========  ==========================================  ================================
+R44    A flit of four TLPs that follows a flit of ten   moderate  The limit is stated for streams whose       groups run, a four-TLP flit
+       waits in the scanned stage for the walk and                flits carry at most ``2 * LANES`` TLPs,     behind a ten-TLP flit checked at
+       leaves 15 cycles after it was presented, where             with the rule for further groups behind a   15 cycles
+       the interface specification gave 14 for every              larger flit (interface specification,
+       flit of four TLPs. The earlier RTL gave 14 in              section 6.3).
+       this case and more behind larger flits.
+R45    The plan gave the read-back rate as 4/7 of a     minor     The plan describes the read ahead, a hold   dense run, backlog drained with
+       flit a cycle, which a read that waits for a                of five cycles from load to move and the    no egress gap
+       cycle without a write cannot reach.                        rate of the cycles without a write.
+R46    Plan section 7 decoded the lane-gate enables     minor     Cycle 6.                                    frame run, isolated flits
+       from starts registered at cycle 5.
+R47    Plan section 12 kept the old cycle figures       minor     Recounted with the second scan stage.       not built
+       (gather, output register, half holds).
+R48    The size budget of plan section 11.2 left out    moderate  Section 11.2 gives the synthesis of the     runs/place_pipeline.rst
+       about 1,500 flops of the scanned stage and the             change.
+       registered columns.
+R49    The README gave 12 cycles measured, where the    minor     README and review table recounted.          workload run,
+       workload now gives 13.                                                                                 ``latency_cycles``
+R50    Plan section 3.2 said that no select over the    minor     It says that no column is built from the    none needed
+       tables lies between the table register and the             tables inside the walk cycle.
+       group register.
+=====  ===============================================  ========  ==========================================  ================================
+
+The reviewer found no failing case for the cycle plan of isolated and
+back-to-back flits, window occupancy, headers that run into the next flit,
+dense flits followed by full-rate traffic, the credit bounds (96 beats after
+``eg_ready`` falls, now with no margin), each reset alone, the front gate
+enable with the new stage, or the registered done and jump columns against
+the walk's own.
+

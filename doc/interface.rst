@@ -287,8 +287,12 @@ Each beat leaves 12 cycles after it was presented when its flit has at most
 ``LANES`` TLPs, its neighbours arrive back to back, no earlier flit is still
 held and ``eg_ready`` is high. Each further group of ``LANES`` TLPs in the flit
 adds one cycle, and so does each further group of an earlier flit that is still
-being judged. The limit of 14 cycles applies to flits of at most four TLPs
-(section 4 of the design plan gives the cycle plan).
+being judged. The limit of 14 cycles applies to flits of at most four TLPs in
+a stream whose flits carry at most ``2 * LANES`` TLPs each, because the walk
+then keeps pace with the line and no flit waits behind an earlier one. Behind a
+larger flit the rule for further groups applies. A flit of four TLPs that
+follows a flit of ten leaves 15 cycles after it was presented (section 4 of the
+design plan gives the cycle plan).
 
 6.4 Flow control
 ----------------

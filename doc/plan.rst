@@ -65,11 +65,14 @@ A flit therefore needs one hold-buffer write, and one read only when the
 extractor or egress is behind. The macros are never read for egress. At line
 rate with the extractor keeping pace no reads are needed at all. When a dense
 flit or an egress stall has left flits in the hold buffer, each of them costs
-one read, and a read can use every cycle without a write. A read-back flit
-holds its window entry for seven cycles from the cycle that frees it (read
-issue, load, decode, two scan stages, walk, gather), so four entries give the
-read path 4/7 of a flit a cycle, more than line rate, and the backlog drains in
-the cycles that the 1,024 Gb/s line leaves idle.
+one read, and a read can use every cycle without a write. The hold buffer
+issues the read of the next waiting flit ahead, in a cycle without a write,
+and its data is loaded in the cycle in which an entry frees. A flit then holds
+its entry for five cycles from its load to its move (decode, two scan stages,
+walk, gather), six with a second walk cycle, so the four entries are never
+the limit, and the read path runs at the rate of the cycles without a write,
+9/17 of a flit a cycle while flits arrive at the 1,024 Gb/s line. The backlog
+drains in the cycles that the line leaves idle.
 
 3.2 Extractor
 -------------
@@ -92,9 +95,12 @@ a NOP). The second forms the walk tables from them: the saturated ``next``,
 the last flag of each position, the state that a last TLP leaves to the next
 flit, and two columns that the walk would otherwise build from the tables in
 its first cycle, the position two hops on and the done flag (the last flag of
-the TLP found ``LANES - 1`` hops on). The walk's done flag is then one select
-of a registered column by the head, and no select over the tables lies
-between the table register and the walk's group register. The first stage
+the TLP found ``LANES - 1`` hops on). The walk's done flag and its two-hop
+jump are then read from registered columns, so no column is built from the
+tables inside the walk cycle. The last flag itself is formed in the first
+stage, from the found flags of the start scan selected by the TLP's end.
+Every hop from the second on uses the two-hop column, so no output of a walk
+cycle lies more than two selects after the head. The first stage
 takes a decoded flit when it is empty or moves on in the same cycle, and the
 second takes the first stage's flit when the walk frees the tables or the
 table register is empty, so back-to-back flits pass at one a cycle.
@@ -315,7 +321,7 @@ ungated tap     beat registers, hold-buffer pointers, registers,      none
 Each enable is the OR of the valid bits of every stage behind the gate, so no
 stage waits for a later transfer to get its clock edge (R5), and every enable is
 forced on in reset. The lane-gate enables are decoded from the starts registered
-at cycle 5, in the cycle before the records reach the lanes.
+at cycle 6, in the cycle before the records reach the lanes.
 
 No input port reaches a regional gate enable. The gates see the clock 300 to
 500 ps before the leaves, while the port budgets count from the leaves' mean
@@ -511,9 +517,13 @@ pointer. The error port has 470 ps of output delay, and the AHB-Lite port
 ---------
 
 The size of each unit at LANES = 3 is listed below, each unit mapped alone to
-the LVT SS libraries (runs/extractor_area.rst gives the method). The flat
-synthesis of the flow adds buffers and gives 142,224 cells in all (run
-flow_pass_8).
+the LVT SS libraries (runs/extractor_area.rst gives the method), before the
+scan took its second stage. The flat synthesis of the flow adds buffers and
+gave 142,224 cells in all (run flow_pass_8). With the second scan stage, the
+registered columns and the drop ranges of the flit records it gives 145,996
+cells (run place_pipeline_3, runs/place_pipeline.rst). The scanned stage holds
+1,145 bits and the table register 2,561 bits, where the single stage held
+2,207, and the units were not counted alone again.
 
 ==================  =============  ====================================
 Unit                Cells          Largest item
@@ -604,7 +614,7 @@ flit's beat 1 is taken, or until a new flit start reuses it. A flit whose
 beat 0 found no free half is read back whole, and it stops counting as
 waiting only when its set 1 has been read (R33). The next flit counts as
 present for the gather only once its beat 1 is in the window, which is
-at the end of cycle 4 for back-to-back flits, two cycles before the gather
+at the end of cycle 4 for back-to-back flits, three cycles before the gather
 needs it.
 
 Each half of a window entry is free once its own beat has moved to egress,
@@ -614,8 +624,8 @@ section 3.1 allows for a whole entry (R30). The move bus serves flits in
 order, and a beat 0 waits while the beat 1 of an older flit moves (R31).
 Beat 0 of a flit moves to its capture entry in the cycle of its last gather
 at the earliest, and beat 1 in a later cycle. Egress loads beat 0 into the
-output register at cycle 10, so the move of beat 1 is not on the latency
-path, and every beat still leaves 11 cycles after it is presented.
+output register at cycle 11, so the move of beat 1 is not on the latency
+path, and every beat still leaves 12 cycles after it is presented.
 
 The hold of one entry half is listed below, counted from the edge that
 loads it to the edge on which its beat moves. A read-back is issued so that
@@ -625,12 +635,12 @@ data one cycle later.
 ==========================  ====================  ===============================
 Flit                        Half held (cycles)    Steps while held
 ==========================  ====================  ===============================
-1 to 3 TLPs, loaded         5                     decode, scan, walk, gather with
-directly or read back                             the move of beat 0
-4 to 6 TLPs                 6                     one more walk cycle
+1 to 3 TLPs, loaded         6                     decode, two scan stages, walk,
+directly or read back                             gather with the move of beat 0
+4 to 6 TLPs                 7                     one more walk cycle
 ==========================  ====================  ===============================
 
-Four entries therefore turn four flits in five or six cycles. The read bus
+Four entries therefore turn four flits in six or seven cycles. The read bus
 and the move bus, each one beat a cycle, then set the rate of the read path
 at one flit every two cycles, which drains a backlog at 0.029 flits a cycle
 while flits arrive at the 1,024 Gb/s line.

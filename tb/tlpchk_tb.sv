@@ -19,6 +19,7 @@ module tlpchk_tb;
   localparam int LANES          = tlpchk_pkg::LANES;
   localparam int LATENCY_LIMIT  = 14;
   localparam int LATENCY_CYCLES = 12;
+  localparam int LATENCY_BEHIND = 15;
   localparam int LIMIT_STARTS   = 4;
   localparam int STALL_BEATS    = 96;
   localparam int BEAT_CREDITS   = 110;
@@ -2470,8 +2471,12 @@ module tlpchk_tb;
   endtask
 
   // Isolated flits of more TLPs than lanes leave one cycle later for each
-  // further group of LANES TLPs
+  // further group of LANES TLPs, and so do the flits behind them
   task automatic run_groups();
+    int after_ten;
+    int after_six;
+    int latency_after_ten [2];
+    int latency_after_six [2];
     group_latency = 1'b1;
     load_case("packed");
     start_run(1'b0, case_meta[4], case_meta[5]);
@@ -2482,6 +2487,35 @@ module tlpchk_tb;
     append_case(0, int'(case_meta[0]), GAPS_ISOLATED);
     release_traffic();
     check_all("groups dense");
+
+    // Four MRd32 back to back behind ten, then behind three flits of 2 * LANES.
+    // Behind the ten the flit waits for the ten's further groups, so it
+    // leaves above LATENCY_LIMIT, at the 15 cycles that section 6.3 states.
+    append_mrd_flit(10, 80, 0, 1'b1, ISOLATION_GAP);
+    after_ten = exp_count / 2;
+    append_mrd_flit(LIMIT_STARTS, 81, 0, 1'b1);
+    append_mrd_flit(2 * LANES, 82, 0, 1'b1, ISOLATION_GAP);
+    append_mrd_flit(2 * LANES, 83, 0, 1'b1);
+    append_mrd_flit(2 * LANES, 84, 0, 1'b1);
+    after_six = exp_count / 2;
+    append_mrd_flit(LIMIT_STARTS, 85, 0, 1'b1);
+    release_traffic();
+    drain("groups four behind ten");
+    check_counters("groups four behind ten");
+    for (int beat = 0; beat < 2; beat++) begin
+      latency_after_ten[beat] = out_cycle[2 * after_ten + beat] - pres_cycle[2 * after_ten + beat];
+      latency_after_six[beat] = out_cycle[2 * after_six + beat] - pres_cycle[2 * after_six + beat];
+      if (out_cycle[2 * after_ten + beat] >= 0 && latency_after_ten[beat] != LATENCY_BEHIND) begin
+        fail($sformatf("groups: flit %0d of four TLPs behind a flit of ten, beat %0d left %0d cycles after it was presented, expected %0d (section 6.3)",
+                       after_ten, beat, latency_after_ten[beat], LATENCY_BEHIND));
+      end
+      if (out_cycle[2 * after_six + beat] >= 0 && latency_after_six[beat] > LATENCY_LIMIT) begin
+        fail($sformatf("groups: flit %0d of four TLPs behind flits of %0d, beat %0d left %0d cycles after it was presented, above %0d (section 6.3)",
+                       after_six, 2 * LANES, beat, latency_after_six[beat], LATENCY_LIMIT));
+      end
+    end
+    $display("groups: flit of four TLPs left %0d and %0d cycles after its beats behind a flit of ten, %0d and %0d behind flits of %0d",
+             latency_after_ten[0], latency_after_ten[1], latency_after_six[0], latency_after_six[1], 2 * LANES);
     $display("groups: %0d beats of isolated flits checked against their latency, %0d late and %0d early", exact_checked, late_beats,
              early_beats);
   endtask
