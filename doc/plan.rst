@@ -91,14 +91,14 @@ walk nothing (review finding R1). ``next`` is kept as an 11-bit end, and a
 
 The scan takes two cycles, each with its own stage register. The first holds
 the two scans and the flit's tail (the position after its last DW that is not
-a NOP). The second forms the walk tables from them: the saturated ``next``,
-the last flag of each position, the state that a last TLP leaves to the next
-flit, and two columns that the walk would otherwise build from the tables in
+a NOP). The second forms the walk tables from them: the state that a last TLP
+leaves to the next flit, and two columns that the walk would otherwise build from the tables in
 its first cycle, the position two hops on and the done flag (the last flag of
 the TLP found ``LANES - 1`` hops on). The walk's done flag and its two-hop
 jump are then read from registered columns, so no column is built from the
-tables inside the walk cycle. The last flag itself is formed in the first
-stage, from the found flags of the start scan selected by the TLP's end.
+tables inside the walk cycle. The first stage also forms the saturated
+``next`` and the last flag of each position, by comparing the TLP's end with
+the tail, which the decode stage computes and registers with the flit.
 Every hop from the second on uses the two-hop column, so no output of a walk
 cycle lies more than two selects after the head. The first stage
 takes a decoded flit when it is empty or moves on in the same cycle, and the

@@ -94,6 +94,7 @@ module tlpchk import tlpchk_pkg::*; (
   logic [SEQ_BITS-1:0]               walk_seq;
   logic [TLP_DWS-1:0]                walk_sop;
   logic [TLP_DWS-1:0]                walk_eop;
+  logic [TLP_DWS-1:0]                walk_lead;
   logic [5:0]                        walk_starts;
   logic                              move_valid;
   logic [FLIT_DWS*32-1:0]            move_data;
@@ -242,6 +243,7 @@ module tlpchk import tlpchk_pkg::*; (
     .walk_seq      (walk_seq),
     .walk_sop      (walk_sop),
     .walk_eop      (walk_eop),
+    .walk_lead     (walk_lead),
     .walk_starts   (walk_starts),
     .move_valid    (move_valid),
     .move_data     (move_data),
@@ -302,6 +304,7 @@ module tlpchk import tlpchk_pkg::*; (
     .walk_seq           (walk_seq),
     .walk_sop           (walk_sop),
     .walk_eop           (walk_eop),
+    .walk_lead          (walk_lead),
     .walk_starts        (walk_starts),
     .verdict_valid      (verdict_valid),
     .verdict_seq        (verdict_seq),

@@ -23,6 +23,7 @@ module tlpchk_decode import tlpchk_pkg::*; (
   output logic [TLP_DWS-1:0][10:0]      out_end,
   output logic [TLP_DWS-1:0]            out_past,
   output logic [TLP_DWS-1:0]            out_late,
+  output logic [5:0]                    out_tail,
 
   output logic                          busy
 );
@@ -36,11 +37,15 @@ module tlpchk_decode import tlpchk_pkg::*; (
   // 3-DW header base runs past DW 58. Only the flags between are registered.
   localparam int FIRST_LATE       = TLP_DWS + 1 - 4 - 8;
   localparam int ALWAYS_LATE      = TLP_DWS - 2;
+  localparam int TAIL_LEVELS      = $clog2(TLP_DWS);
 
   logic [TLP_DWS-1:0]               nop;
   logic [TLP_DWS-1:0]               header;
   logic [TLP_DWS-1:0][10:0]         tlp_end;
   logic [TLP_DWS-1:0]               past;
+  logic [TLP_DWS-1:0]               after [TAIL_LEVELS+1];
+  logic [TLP_DWS-1:0]               tail_hot;
+  logic [5:0]                       tail;
   logic [TLP_DWS-1:FIRST_LATE]      judged_late;
   logic [ALWAYS_LATE-1:FIRST_LATE]  late;
   logic [ALWAYS_LATE-1:FIRST_LATE]  late_held;
@@ -90,6 +95,39 @@ module tlpchk_decode import tlpchk_pkg::*; (
         judged_late[position] = (position + 3 + 32'(kind[5]) + 32'(ohc[0]) + 32'(ohc[1]) +
                                  2 * 32'(ohc[2]) > TLP_DWS);
       end
+    end
+  end
+
+  // ==========================================================================
+  // Tail
+  // ==========================================================================
+
+  // The tail is the position after the last DW that is not a NOP. A suffix OR
+  // in six levels marks every DW with such a DW at or after it.
+  always_comb begin
+    for (int position = 0; position < TLP_DWS; position++) begin
+      after[0][position] = !nop[position];
+    end
+    for (int level = 0; level < TAIL_LEVELS; level++) begin
+      for (int position = 0; position < TLP_DWS; position++) begin
+        after[level+1][position] = after[level][position];
+        if (position + (1 << level) < TLP_DWS) begin
+          after[level+1][position] = after[level][position] || after[level][position + (1 << level)];
+        end
+      end
+    end
+
+    for (int position = 0; position < TLP_DWS; position++) begin
+      if (position + 1 < TLP_DWS) begin
+        tail_hot[position] = !nop[position] && !after[TAIL_LEVELS][position + 1];
+      end else begin
+        tail_hot[position] = !nop[position];
+      end
+    end
+
+    tail = '0;
+    for (int position = 0; position < TLP_DWS; position++) begin
+      tail = tail | ({6{tail_hot[position]}} & 6'(position + 1));
     end
   end
 
@@ -151,6 +189,7 @@ module tlpchk_decode import tlpchk_pkg::*; (
     out_header <= header;
     out_end    <= tlp_end;
     out_past   <= past;
+    out_tail   <= tail;
     late_held  <= late;
   end
 

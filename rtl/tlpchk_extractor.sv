@@ -27,6 +27,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   output logic [SEQ_BITS-1:0]                 walk_seq,
   output logic [TLP_DWS-1:0]                  walk_sop,
   output logic [TLP_DWS-1:0]                  walk_eop,
+  output logic [TLP_DWS-1:0]                  walk_lead,
   output logic [5:0]                          walk_starts,
 
   // Flit move to egress capture
@@ -46,6 +47,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic                                front_open;
   logic                                next_valid;
   logic [(TLP_DWS+LOOK_DWS)*32-1:0]    view;
+  logic [TLP_DWS+LOOK_DWS-1:0]         view_header;
   logic [SEQ_BITS-1:0]                 front_seq;
   logic                                front_gathered;
   logic                                window_busy;
@@ -59,6 +61,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0][10:0]            decoded_end;
   logic [TLP_DWS-1:0]                  decoded_past;
   logic [TLP_DWS-1:0]                  decoded_late;
+  logic [5:0]                          decoded_tail;
   logic                                decode_busy;
 
   // Walk tables
@@ -106,6 +109,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .front_open     (front_open),
     .next_valid     (next_valid),
     .view           (view),
+    .view_header    (view_header),
     .front_seq      (front_seq),
     .front_gathered (front_gathered),
     .move_valid     (move_valid),
@@ -135,6 +139,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .out_end    (decoded_end),
     .out_past   (decoded_past),
     .out_late   (decoded_late),
+    .out_tail   (decoded_tail),
     .busy       (decode_busy)
   );
 
@@ -153,6 +158,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .in_end        (decoded_end),
     .in_past       (decoded_past),
     .in_late       (decoded_late),
+    .in_tail       (decoded_tail),
     .in_take       (decoded_take),
     .table_valid   (table_valid),
     .table_free    (table_free),
@@ -202,6 +208,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .walk_seq          (walk_seq),
     .walk_sop          (walk_sop),
     .walk_eop          (walk_eop),
+    .walk_lead         (walk_lead),
     .walk_starts       (walk_starts),
     .busy              (walk_busy)
   );
@@ -221,6 +228,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .front_open        (front_open),
     .next_valid        (next_valid),
     .view              (view),
+    .view_header       (view_header),
     .front_seq         (front_seq),
     .front_gathered    (front_gathered),
     .record_valid      (record_valid),

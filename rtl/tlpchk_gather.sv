@@ -17,6 +17,7 @@ module tlpchk_gather import tlpchk_pkg::*; (
   input  logic                                front_open,
   input  logic                                next_valid,
   input  logic [(TLP_DWS+LOOK_DWS)*32-1:0]    view,
+  input  logic [TLP_DWS+LOOK_DWS-1:0]         view_header,
   input  logic [SEQ_BITS-1:0]                 front_seq,
   output logic                                front_gathered,
 
@@ -37,7 +38,6 @@ module tlpchk_gather import tlpchk_pkg::*; (
   logic [LANES-1:0][5:0]               lane_start;
   logic                                needs_next;
   logic [LANES-1:0][KEPT_DWS*32-1:0]   record;
-  logic [VIEW_DWS-1:0]                 view_header;
   logic [LANES-1:0][6:0]               record_header;
 
   // ==========================================================================
@@ -65,17 +65,6 @@ module tlpchk_gather import tlpchk_pkg::*; (
   // ==========================================================================
   // Records
   // ==========================================================================
-
-  // A view DW is a header DW when it is neither a NOP nor a prefix. The
-  // flags are shifted with the data, so the prefix count needs no type
-  // compare after the shifter.
-  always_comb begin
-    for (int dw = 0; dw < VIEW_DWS; dw++) begin
-      logic [7:0] kind;
-      kind            = view[32*dw +: 8];
-      view_header[dw] = (kind != 8'h00) && (kind[7:5] != 3'b100);
-    end
-  end
 
   // Three radix-4 levels, each an AND-OR select on a one-hot decode of two
   // start bits (5:4, 3:2, 1:0). A level keeps only the DWs that the levels

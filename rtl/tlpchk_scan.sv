@@ -16,6 +16,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
   input  logic [TLP_DWS-1:0][10:0]      in_end,
   input  logic [TLP_DWS-1:0]            in_past,
   input  logic [TLP_DWS-1:0]            in_late,
+  input  logic [5:0]                    in_tail,
   output logic                          in_take,
 
   // Walk tables, indexed by search position
@@ -47,15 +48,13 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0][11:0]      end_value   [LEVELS+1];
 
   // Scan results
-  logic [5:0]                    tail;
   logic [TLP_DWS-1:0][5:0]       start;
   logic [TLP_DWS-1:0]            late;
   logic [TLP_DWS-1:0]            found;
-  logic [TLP_DWS-1:0]            any_after;
-  logic [TLP_DWS-1:0]            tail_hot;
   logic [TLP_DWS-1:0][10:0]      tlp_end;
   logic [TLP_DWS-1:0]            past;
   logic [TLP_DWS-1:0]            found_last;
+  logic [TLP_DWS-1:0][5:0]       found_next;
 
   // Scanned stage register
   logic                          scanned_valid;
@@ -68,6 +67,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0][10:0]      scanned_end;
   logic [TLP_DWS-1:0]            scanned_past;
   logic [TLP_DWS-1:0]            scanned_last;
+  logic [TLP_DWS-1:0][5:0]       scanned_next;
 
   // Walk columns
   logic [TLP_DWS-1:0][5:0]       next;
@@ -127,7 +127,6 @@ module tlpchk_scan import tlpchk_pkg::*; (
     for (int position = 0; position < TLP_DWS; position++) begin
       start[position]     = start_found[LEVELS][position] ? start_value[LEVELS][position] : NONE;
       late[position]      = start_found[LEVELS][position] && start_late[LEVELS][position];
-      any_after[position] = start_found[LEVELS][position];
       found[position]     = end_found[LEVELS][position];
       past[position]      = end_value[LEVELS][position][11];
       tlp_end[position]   = end_value[LEVELS][position][10:0];
@@ -135,39 +134,12 @@ module tlpchk_scan import tlpchk_pkg::*; (
   end
 
   // The TLP found from p is the last of the flit when it runs past DW 58, or
-  // when no DW at or after its end is anything but a NOP. The second test is
-  // one select of the start scan's found flags by the end, which keeps the
-  // tail and a compare off the flag.
+  // when its end is at or past the tail, which the decode stage registers
+  // with the flit
   always_comb begin
     for (int position = 0; position < TLP_DWS; position++) begin
-      logic [7:0] end_low;
-      logic [7:0] end_high;
-      logic       after_end;
-
-      end_low   = 8'(1) << tlp_end[position][2:0];
-      end_high  = 8'(1) << tlp_end[position][5:3];
-      after_end = 1'b0;
-      for (int dw = 0; dw < TLP_DWS; dw++) begin
-        after_end = after_end | (end_high[dw / 8] && end_low[dw % 8] && any_after[dw]);
-      end
-      found_last[position] = !found[position] || past[position] || !after_end;
-    end
-  end
-
-  // The tail is encoded from the last DW that is not a NOP, which the start
-  // scan finds in six levels
-  always_comb begin
-    for (int position = 0; position < TLP_DWS; position++) begin
-      if (position + 1 < TLP_DWS) begin
-        tail_hot[position] = !in_nop[position] && !any_after[position + 1];
-      end else begin
-        tail_hot[position] = !in_nop[position];
-      end
-    end
-
-    tail = '0;
-    for (int position = 0; position < TLP_DWS; position++) begin
-      tail = tail | ({6{tail_hot[position]}} & 6'(position + 1));
+      found_last[position] = !found[position] || past[position] || (tlp_end[position][5:0] >= in_tail);
+      found_next[position] = (!found[position] || past[position]) ? NONE : tlp_end[position][5:0];
     end
   end
 
@@ -196,12 +168,13 @@ module tlpchk_scan import tlpchk_pkg::*; (
 
   always_ff @(posedge scanned_clk) begin
     scanned_seq   <= in_seq;
-    scanned_tail  <= tail;
+    scanned_tail  <= in_tail;
     scanned_late  <= late;
     scanned_found <= found;
     scanned_end   <= tlp_end;
     scanned_past  <= past;
     scanned_last  <= found_last;
+    scanned_next  <= found_next;
   end
 
   // ==========================================================================
@@ -213,11 +186,7 @@ module tlpchk_scan import tlpchk_pkg::*; (
   // every DW is a NOP, so a hop that lands there ends the walk of the flit.
   always_comb begin
     for (int position = 0; position < TLP_DWS; position++) begin
-      if (!scanned_found[position] || scanned_past[position]) begin
-        next[position] = NONE;
-      end else begin
-        next[position] = scanned_end[position][5:0];
-      end
+      next[position] = scanned_next[position];
 
       next_hot[position]                              = '0;
       next_hot[position][{1'b0, next[position][2:0]}] = 1'b1;

@@ -17,6 +17,7 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   input  logic [SEQ_BITS-1:0]           walk_seq,
   input  logic [TLP_DWS-1:0]            walk_sop,
   input  logic [TLP_DWS-1:0]            walk_eop,
+  input  logic [TLP_DWS-1:0]            walk_lead,
   // At most 20 TLPs start in a flit, so the record keeps five bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]                    walk_starts,
@@ -40,8 +41,6 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   output logic                          busy
 );
 
-  localparam int LEAD_LEVELS = $clog2(TLP_DWS);
-
   // Records are packed arrays, so that every record flop keeps its own name
   logic [FLITS-1:0][TLP_DWS-1:0] sop;
   logic [FLITS-1:0][TLP_DWS-1:0] eop;
@@ -55,7 +54,6 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
   logic [FLITS-1:0]              complete;
   logic [FLITS-1:0][2:0]         verdict_count;
   logic [FLITS-1:0][TLP_DWS-1:0] drop_set;
-  logic [TLP_DWS-1:0]            walk_lead;
 
   // ==========================================================================
   // Verdicts by flit
@@ -117,27 +115,6 @@ module tlpchk_sequencer import tlpchk_pkg::*; (
         drop[flit] <= drop[flit] | drop_set[flit];
       end
     end
-  end
-
-  // The DWs ahead of the first start and of the DW after the first end
-  // belong to a TLP from an earlier flit, and take its drop mark. A prefix OR
-  // in six levels finds them.
-  always_comb begin
-    logic [TLP_DWS-1:0] seen [LEAD_LEVELS+1];
-
-    seen[0][0] = walk_sop[0];
-    for (int dw = 1; dw < TLP_DWS; dw++) begin
-      seen[0][dw] = walk_sop[dw] || walk_eop[dw-1];
-    end
-    for (int level = 0; level < LEAD_LEVELS; level++) begin
-      for (int dw = 0; dw < TLP_DWS; dw++) begin
-        seen[level+1][dw] = seen[level][dw];
-        if (dw >= (1 << level)) begin
-          seen[level+1][dw] = seen[level][dw] || seen[level][dw - (1 << level)];
-        end
-      end
-    end
-    walk_lead = ~seen[LEAD_LEVELS];
   end
 
   // The start, end and lead vectors of each record load through a local gate

@@ -37,6 +37,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
   output logic [SEQ_BITS-1:0]           walk_seq,
   output logic [TLP_DWS-1:0]            walk_sop,
   output logic [TLP_DWS-1:0]            walk_eop,
+  output logic [TLP_DWS-1:0]            walk_lead,
   output logic [5:0]                    walk_starts,
 
   output logic                          busy
@@ -56,6 +57,7 @@ module tlpchk_walk import tlpchk_pkg::*; (
   localparam int         ENTRIES = TLP_DWS + 1;
   localparam int         HOPS    = LANES - 1;
   localparam logic [5:0] DONE    = 6'(TLP_DWS);
+  localparam int         LEAD_LEVELS = $clog2(TLP_DWS);
 
   // The loop state is held in copies, each with its own share of the head's
   // load: copies 0 to 3 pick a quarter of hop 1 each, one copy the done flag,
@@ -129,6 +131,9 @@ module tlpchk_walk import tlpchk_pkg::*; (
   logic [TLP_DWS-1:0]            new_eop;
   logic [4:0]                    new_starts;
   logic                          result;
+  logic [TLP_DWS-1:0]            flit_sop;
+  logic [TLP_DWS-1:0]            flit_eop;
+  logic [TLP_DWS-1:0]            flit_lead;
   logic                          result_clk;
 
   function automatic logic [15:0] to_hot(input logic [5:0] value);
@@ -554,6 +559,30 @@ module tlpchk_walk import tlpchk_pkg::*; (
 
   assign result = group_fresh && group_last;
 
+  // The DWs ahead of the first start and of the DW after the first end
+  // belong to a TLP from an earlier flit, and take its drop mark at egress.
+  // A prefix OR in six levels finds them.
+  assign flit_sop = acc_sop | new_sop;
+  assign flit_eop = acc_eop | new_eop;
+
+  always_comb begin
+    logic [TLP_DWS-1:0] seen [LEAD_LEVELS+1];
+
+    seen[0][0] = flit_sop[0];
+    for (int dw = 1; dw < TLP_DWS; dw++) begin
+      seen[0][dw] = flit_sop[dw] || flit_eop[dw-1];
+    end
+    for (int level = 0; level < LEAD_LEVELS; level++) begin
+      for (int dw = 0; dw < TLP_DWS; dw++) begin
+        seen[level+1][dw] = seen[level][dw];
+        if (dw >= (1 << level)) begin
+          seen[level+1][dw] = seen[level][dw] || seen[level][dw - (1 << level)];
+        end
+      end
+    end
+    flit_lead = ~seen[LEAD_LEVELS];
+  end
+
   tlpchk_clock_gate u_entry_gate_walk (
     .clk         (clk),
     .enable      (result),
@@ -563,8 +592,9 @@ module tlpchk_walk import tlpchk_pkg::*; (
 
   always_ff @(posedge result_clk) begin
     walk_seq    <= group_seq;
-    walk_sop    <= acc_sop | new_sop;
-    walk_eop    <= acc_eop | new_eop;
+    walk_sop    <= flit_sop;
+    walk_eop    <= flit_eop;
+    walk_lead   <= flit_lead;
     walk_starts <= {1'b0, acc_starts + new_starts};
   end
 

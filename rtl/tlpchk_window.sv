@@ -24,6 +24,7 @@ module tlpchk_window import tlpchk_pkg::*; (
   output logic                                front_open,
   output logic                                next_valid,
   output logic [(TLP_DWS+LOOK_DWS)*32-1:0]    view,
+  output logic [TLP_DWS+LOOK_DWS-1:0]         view_header,
   output logic [SEQ_BITS-1:0]                 front_seq,
   input  logic                                front_gathered,
 
@@ -48,6 +49,8 @@ module tlpchk_window import tlpchk_pkg::*; (
   // pointers, so the data never shifts between entries.
   logic [FLIT_DWS*32-1:0]        entry_data [WINDOW_FLITS];
   logic [SEQ_BITS-1:0]           entry_seq  [WINDOW_FLITS];
+  logic [TLP_DWS-1:0]            entry_header [WINDOW_FLITS];
+  logic [TLP_DWS-1:0]            load_header;
 
   // Ring state
   logic [COUNT_BITS-1:0]         count;
@@ -69,6 +72,8 @@ module tlpchk_window import tlpchk_pkg::*; (
 
   logic [FLIT_DWS*32-1:0]        front_data;
   logic [LOOK_DWS*32-1:0]        next_data;
+  logic [TLP_DWS-1:0]            front_header;
+  logic [LOOK_DWS-1:0]           next_header;
 
   // ==========================================================================
   // Entry moves
@@ -112,12 +117,23 @@ module tlpchk_window import tlpchk_pkg::*; (
     end
   end
 
+  // A DW is a header DW when it is neither a NOP nor a prefix. The flag is
+  // kept with the entry, so the gather's prefix count needs no type compare.
+  always_comb begin
+    for (int dw = 0; dw < TLP_DWS; dw++) begin
+      logic [7:0] kind;
+      kind             = load_data[32*dw +: 8];
+      load_header[dw] = (kind != 8'h00) && (kind[7:5] != 3'b100);
+    end
+  end
+
   // Each entry is clocked through its own gate on its load, so its flops
   // need no load multiplexer
   for (genvar entry = 0; entry < WINDOW_FLITS; entry++) begin : g_entry
     logic                   entry_clk;
     logic [FLIT_DWS*32-1:0] data;
     logic [SEQ_BITS-1:0]    seq;
+    logic [TLP_DWS-1:0]     header;
 
     tlpchk_clock_gate u_entry_gate (
       .clk         (clk),
@@ -127,12 +143,14 @@ module tlpchk_window import tlpchk_pkg::*; (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= load_data;
-      seq  <= load_seq;
+      data   <= load_data;
+      seq    <= load_seq;
+      header <= load_header;
     end
 
-    assign entry_data[entry] = data;
-    assign entry_seq[entry]  = seq;
+    assign entry_data[entry]   = data;
+    assign entry_seq[entry]    = seq;
+    assign entry_header[entry] = header;
   end
 
   // ==========================================================================
@@ -165,6 +183,19 @@ module tlpchk_window import tlpchk_pkg::*; (
     end
 
     assign front_data[LOW +: GROUP_BITS] = part;
+
+    if (group < TLP_DWS) begin : g_flag
+      logic flag;
+
+      always_comb begin
+        flag = 1'b0;
+        for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
+          flag = flag | (select[entry] && entry_header[entry][group]);
+        end
+      end
+
+      assign front_header[group] = flag;
+    end
   end
 
   // The next flit reads as zero until it is loaded
@@ -173,6 +204,7 @@ module tlpchk_window import tlpchk_pkg::*; (
 
     logic [WINDOW_FLITS-1:0] select;
     logic [GROUP_BITS-1:0]   part;
+    logic                    flag;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -181,12 +213,15 @@ module tlpchk_window import tlpchk_pkg::*; (
 
     always_comb begin
       part = '0;
+      flag = 1'b0;
       for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
         part = part | ({GROUP_BITS{select[entry]}} & entry_data[entry][LOW +: GROUP_BITS]);
+        flag = flag | (select[entry] && entry_header[entry][group]);
       end
     end
 
     assign next_data[LOW +: GROUP_BITS] = part;
+    assign next_header[group]           = flag;
   end
 
   for (genvar group = 0; group < DECODE_GROUPS; group++) begin : g_decode
@@ -229,7 +264,8 @@ module tlpchk_window import tlpchk_pkg::*; (
 
   assign front_open = front_valid && !front_done;
   assign next_valid = (count > COUNT_BITS'(1));
-  assign view       = {next_data, front_data[TLP_DWS*32-1:0]};
+  assign view        = {next_data, front_data[TLP_DWS*32-1:0]};
+  assign view_header = {next_header, front_header};
 
   assign move_data = front_data;
   assign move_seq  = front_seq;

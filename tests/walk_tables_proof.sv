@@ -3,20 +3,22 @@
 // Forward-hop invariant of the walk tables
 // ============================================================================
 
-// The decode and scan stages with free inputs, including scan_en. The output
-// holds in every reachable state from a start of zeros when every table entry
-// is zero or points forward: the TLP found from entry p ends at p + 3 or
-// later, or the entry holds 59. The ends held in the scan's first stage
-// obey the same bound, which the induction needs because that stage can hold
-// a flit for any number of cycles. The scan's done and jump columns select
-// over all 60 entries for every p, and their terms for a lower position can
-// therefore never change an output.
+// The decode and scan stages in functional mode, with every other input
+// free. Shift loads the registers through the chains, so any state is
+// reachable there and nothing is claimed for it. The output holds in every
+// reachable state from a start of zeros when every table entry is zero or
+// points forward: the TLP found from entry p ends at p + 3 or later, or the
+// entry holds 59. The ends held in the scan's first stage obey the same
+// bound, and while it is valid its next positions agree with those ends,
+// which the induction needs because that stage can hold a flit for any
+// number of cycles. The scan's done and jump columns select over all 60
+// entries for every p, and their terms for a lower position can therefore
+// never change an output.
 module walk_tables_proof import tlpchk_pkg::*; #(
   parameter int HOP = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic                  flit_valid,
   input  logic [TLP_DWS*32-1:0] flit_data,
   input  logic [SEQ_BITS-1:0]   flit_seq,
@@ -36,6 +38,7 @@ module walk_tables_proof import tlpchk_pkg::*; #(
   logic [TLP_DWS-1:0][10:0]     out_end;
   logic [TLP_DWS-1:0]           out_past;
   logic [TLP_DWS-1:0]           out_late;
+  logic [5:0]                   out_tail;
   logic                         decode_busy;
 
   // Walk tables
@@ -60,7 +63,7 @@ module walk_tables_proof import tlpchk_pkg::*; #(
   tlpchk_decode u_decode (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
+    .scan_en    (1'b0),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),
     .flit_seq   (flit_seq),
@@ -73,13 +76,14 @@ module walk_tables_proof import tlpchk_pkg::*; #(
     .out_end    (out_end),
     .out_past   (out_past),
     .out_late   (out_late),
+    .out_tail   (out_tail),
     .busy       (decode_busy)
   );
 
   tlpchk_scan u_scan (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (1'b0),
     .in_valid      (out_valid),
     .in_seq        (out_seq),
     .in_nop        (out_nop),
@@ -87,6 +91,7 @@ module walk_tables_proof import tlpchk_pkg::*; #(
     .in_end        (out_end),
     .in_past       (out_past),
     .in_late       (out_late),
+    .in_tail       (out_tail),
     .in_take       (out_take),
     .table_valid   (table_valid),
     .table_free    (table_free),
@@ -122,6 +127,11 @@ module walk_tables_proof import tlpchk_pkg::*; #(
       if (u_scan.scanned_found[position] && !u_scan.scanned_past[position] &&
           !(u_scan.scanned_end[position] >= 11'(position + HOP) &&
             u_scan.scanned_end[position] < 11'(TLP_DWS))) begin
+        scanned_forward = 1'b0;
+      end
+      if (u_scan.scanned_valid && u_scan.scanned_next[position] !=
+          ((u_scan.scanned_found[position] && !u_scan.scanned_past[position]) ?
+           u_scan.scanned_end[position][5:0] : 6'(NONE))) begin
         scanned_forward = 1'b0;
       end
     end
