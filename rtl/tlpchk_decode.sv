@@ -37,14 +37,12 @@ module tlpchk_decode import tlpchk_pkg::*; (
   // 3-DW header base runs past DW 58. Only the flags between are registered.
   localparam int FIRST_LATE       = TLP_DWS + 1 - 4 - 8;
   localparam int ALWAYS_LATE      = TLP_DWS - 2;
-  localparam int TAIL_LEVELS      = $clog2(TLP_DWS);
+  localparam int TAIL_LEVELS      = 6;
 
   logic [TLP_DWS-1:0]               nop;
   logic [TLP_DWS-1:0]               header;
   logic [TLP_DWS-1:0][10:0]         tlp_end;
   logic [TLP_DWS-1:0]               past;
-  logic [TLP_DWS-1:0]               after [TAIL_LEVELS+1];
-  logic [TLP_DWS-1:0]               tail_hot;
   logic [5:0]                       tail;
   logic [TLP_DWS-1:FIRST_LATE]      judged_late;
   logic [ALWAYS_LATE-1:FIRST_LATE]  late;
@@ -102,33 +100,33 @@ module tlpchk_decode import tlpchk_pkg::*; (
   // Tail
   // ==========================================================================
 
-  // The tail is the position after the last DW that is not a NOP. A suffix OR
-  // in six levels marks every DW with such a DW at or after it.
+  // The tail is the position after the last DW that is not a NOP. A tree of
+  // six levels finds the highest such DW, each node taking the upper half's
+  // index when that half holds one.
   always_comb begin
+    logic [63:0]      any [TAIL_LEVELS+1];
+    logic [63:0][5:0] index [TAIL_LEVELS+1];
+
+    any[0]   = '0;
+    index[0] = '0;
     for (int position = 0; position < TLP_DWS; position++) begin
-      after[0][position] = !nop[position];
+      any[0][position] = !nop[position];
     end
+
     for (int level = 0; level < TAIL_LEVELS; level++) begin
-      for (int position = 0; position < TLP_DWS; position++) begin
-        after[level+1][position] = after[level][position];
-        if (position + (1 << level) < TLP_DWS) begin
-          after[level+1][position] = after[level][position] || after[level][position + (1 << level)];
+      any[level+1]   = '0;
+      index[level+1] = '0;
+      for (int node = 0; node < (64 >> (level + 1)); node++) begin
+        any[level+1][node] = any[level][2*node] || any[level][2*node+1];
+        if (any[level][2*node+1]) begin
+          index[level+1][node] = index[level][2*node+1] | 6'(1 << level);
+        end else begin
+          index[level+1][node] = index[level][2*node];
         end
       end
     end
 
-    for (int position = 0; position < TLP_DWS; position++) begin
-      if (position + 1 < TLP_DWS) begin
-        tail_hot[position] = !nop[position] && !after[TAIL_LEVELS][position + 1];
-      end else begin
-        tail_hot[position] = !nop[position];
-      end
-    end
-
-    tail = '0;
-    for (int position = 0; position < TLP_DWS; position++) begin
-      tail = tail | ({6{tail_hot[position]}} & 6'(position + 1));
-    end
+    tail = any[TAIL_LEVELS][0] ? index[TAIL_LEVELS][0] + 6'd1 : 6'd0;
   end
 
   // ==========================================================================
