@@ -313,6 +313,11 @@ module tlpchk_tb;
   logic [63:0]   flit_drop = '0;
   int            nop_serial = 0;
 
+  // Built stream, put into flit_dw one DW at a time
+  int            stream_fill   = 0;
+  int            stream_starts = 0;
+  int            stream_serial = 0;
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -1098,6 +1103,109 @@ module tlpchk_tb;
     if (records && code != 0) begin
       for (int tlp = 0; tlp < count; tlp++) add_expected_record(code, 3'(tlp % LANES), mrd_record(tlp, serial, tc, code), 1'b1);
     end
+  endfunction
+
+  // Stream DW into the built flit, and the flit out with its DLP DWs once full
+  function automatic void stream_put(logic [31:0] data, bit start, bit last, bit drop);
+    if (stream_fill == 0) begin
+      flit_sop  = '0;
+      flit_eop  = '0;
+      flit_drop = '0;
+    end
+    flit_dw[stream_fill]   = data;
+    flit_sop[stream_fill]  = start;
+    flit_eop[stream_fill]  = last;
+    flit_drop[stream_fill] = drop;
+    if (start) stream_starts = stream_starts + 1;
+    stream_fill = stream_fill + 1;
+    if (stream_fill == 59) begin
+      for (int dw = 59; dw < 64; dw++) flit_dw[dw] = {8'hC0 + 8'(dw), 24'(exp_count / 2)};
+      append_built_flit(0);
+      stream_fill   = 0;
+      stream_starts = 0;
+    end
+  endfunction
+
+  // Memory write of payload DWs from the fill position, or a read when payload
+  // is 0. Lead 1 puts a NOP ahead of its start, lead 2 a local prefix at it.
+  function automatic void stream_tlp(bit four, int payload, int tc, int lead);
+    logic [31:0] header [4];
+    logic [31:0] address;
+    logic [4:0]  code   = '0;
+    int          base   = four ? 4 : 3;
+    int          length = (payload == 0) ? 1 : payload;
+    int          mps    = (cfg_ctrl[10:8] > 5) ? 1024 : 32 << cfg_ctrl[10:8];
+    int          lane;
+    stream_serial = stream_serial + 1;
+    address   = {8'h00, 8'h10, 8'(stream_serial), 8'hA0};
+    header[0] = {8'(length), 6'h0, 2'(length >> 8), 3'(tc), 5'h00,
+                 (payload == 0) ? (four ? 8'h20 : 8'h03) : (four ? 8'h60 : 8'h40)};
+    header[1] = {8'(stream_serial), 8'hC3, 8'(stream_serial >> 8), 8'h5A};
+    header[2] = four ? {8'(stream_serial), 24'h000001} : address;
+    header[3] = four ? address : 32'h0;
+    if (payload > mps) code[0] = cfg_ctrl[0];
+    if (!cfg_tc_map[tc]) code[3] = cfg_ctrl[3];
+
+    if (lead == 1) stream_put(32'h0, 1'b0, 1'b0, 1'b0);
+    lane = stream_starts % LANES;
+    if (lead == 2) stream_put({8'(stream_serial), 16'h0, 8'h80}, 1'b1, 1'b0, code != 0);
+    for (int word = 0; word < base + payload; word++) begin
+      stream_put((word < base) ? header[word] : {8'(stream_serial), 16'(word), 8'h6B},
+                 lead != 2 && word == 0, word == base + payload - 1, code != 0);
+    end
+    if (code != 0) begin
+      add_expected_record(code, 3'(lane), {16'h0, 5'h0, 3'(lead == 2), 3'(lane), code, header[3], header[2], header[1], header[0]},
+                          1'b1);
+    end
+  endfunction
+
+  // TLP from the fill position to the given search position, a read of three
+  // DWs or a write, into the next flit when fewer than three DWs are left
+  function automatic void stream_reach(int position);
+    int distance = (position - stream_fill + 59) % 59;
+    if (distance == 0) return;
+    if (distance < 3) distance = distance + 59;
+    stream_tlp(1'b0, distance - 3, 0, 0);
+  endfunction
+
+  // For every search position, five writes found there as the last TLP of a
+  // flit, whose ends (from DW 0 of that flit) have bit 6, 7, 8, 9 and 10 set in
+  // turn. Each end lands where the next write is found, directly or through a
+  // read of three DWs, so where each write is found follows from the count
+  // carried before it. Where no end with the bit set lands there, the longest
+  // write is taken.
+  function automatic void append_carried_ends();
+    bit four;
+    int base;
+    int lead;
+    int header;
+    int target;
+    int tlp_end;
+    int payload;
+    for (int position = 0; position < 59; position++) begin
+      for (int top = 6; top <= 10; top++) begin
+        stream_reach(position);
+        four   = top % 2;
+        base   = 3 + int'(four);
+        lead   = (position < 58) ? (position + top) % 3 : 0;
+        header = position + int'(lead != 0);
+        target = (top < 10) ? position : position + 1;
+        if (four) target = target - 3;
+        target  = (target + 59) % 59;
+        tlp_end = -1;
+        for (int candidate = 1 << top; candidate < 2 << top && tlp_end < 0; candidate++) begin
+          payload = candidate - header - base;
+          if (candidate % 59 == target && payload >= 1 && payload <= 1024) tlp_end = candidate;
+        end
+        if (tlp_end < 0) begin
+          tlp_end = header + base + 1024;
+          if (tlp_end >= 2 << top) tlp_end = (2 << top) - 1;
+        end
+        // One write a position on TC 7, which the spanning TC_MAP leaves unmapped
+        stream_tlp(four, tlp_end - header - base, (position % 5 == top - 6) ? 7 : position % 2, lead);
+      end
+    end
+    while (stream_fill != 0) stream_put(32'h0, 1'b0, 1'b0, 1'b0);
   endfunction
 
   // ==========================================================================
@@ -2448,13 +2556,22 @@ module tlpchk_tb;
     check_all("frame runs of starts");
   endtask
 
-  // Long TLPs and late starts, then flits of many short TLPs at full rate
+  // Long TLPs and late starts, then flits of many short TLPs at full rate,
+  // then writes carried from every search position
   task automatic run_spanning();
     run_case("spanning", GAPS_NONE);
     load_case("packed");
     append_case(0, int'(case_meta[0]), GAPS_NONE);
     release_traffic();
     check_all("packed");
+
+    // Carried ends. Their 1,990 flits fit MAX_BEATS only in cleared traffic arrays.
+    clear_traffic();
+    case_name = "carried ends";
+    append_carried_ends();
+    release_traffic();
+    check_all("carried ends");
+    $display("carried ends: %0d flits, %0d TLPs, %0d drop reports", exp_count / 2, stream_serial, exp_error_count);
   endtask
 
   // Rules with two of them disabled, then flits whose walk needs a second
