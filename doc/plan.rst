@@ -18,8 +18,8 @@ clocks and the floorplan.
 
 The block is one flat level named ``tlpchk`` in ASAP7 at 1,062.5 MHz
 (941.176 ps) with ten SRAM macros. It was planned at about 50,000 placed
-standard cells, and the synthesis of the present RTL gives 142,224 cells, of
-which 26,994 are flops (run flow_pass_8, section 11).
+standard cells, and the synthesis of the present RTL gives 149,422 cells, of
+which 29,731 are flops (run place_pipeline_7, section 11).
 The number of check lanes is the package constant ``LANES``, which is 3. Three
 lanes give the smallest block of the accepted range (3 to 6) and keep the walk
 loop inside one cycle at SS, and a flit of four TLPs then takes a second walk

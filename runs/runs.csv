@@ -113,3 +113,18 @@ place_prefix_digits,synth,,,,,,33586
 place_prefix_digits,global_place,-1186.1,-988919.5,11.1,,,36507
 place_prefix_digits,detail_place,-234.6,-45795.7,11.1,,,38279
 signoff_pass_11,signoff,-820.7,,-401.8,,22529,39312
+place_pipeline_1,global_place,-1776.7,-1498295.1,11.1,,,36860
+place_pipeline_1,detail_place,-314.7,-72957.6,11.1,,,38984
+place_pipeline_2,global_place,-1569.0,-1441870.5,11.1,,,37147
+place_pipeline_2,detail_place,-395.3,-162937.4,11.2,,,39300
+place_pipeline_4,global_place,-1296.8,-1304210.3,11.1,,,37728
+place_pipeline_4,detail_place,-217.5,-32945.6,11.0,,,39870
+place_pipeline_5,global_place,-1423.6,-960693.6,11.1,,,37481
+place_pipeline_5,detail_place,-9.4,-153.7,11.1,,,39454
+place_pipeline_6,global_place,-1293.2,-1143087.6,11.1,,,37489
+place_pipeline_6,detail_place,-7.8,-81.4,11.2,,,39489
+place_pipeline_7,synth,,,,,,34299
+place_pipeline_7,global_place,-1433.3,-1378931.3,11.1,,,37438
+place_pipeline_7,detail_place,-5.4,-66.9,11.0,,,39476
+place_pipeline_7,cts,-195.3,-94575.3,-81.8,,,40813
+place_pipeline_7,global_route,-593.3,-857927.9,-162.7,628705,,40813
