@@ -158,10 +158,16 @@ The overflow doubled, again almost all of it on the east-west layers::
    M6  84.42%  106,729
    Total 69.92%  628,705
 
-The block has 1,500 more flops in the front and about 7,000 more cells after
-repair than run flow_pass_10, and its die grew by 1.2%. The cause of the
-doubling was not traced. Review finding R28 stays open, and no detailed route
-was started on this database.
+The block has about 2,800 more flops, most of them in the front, and about
+9,000 more cells after repair than run flow_pass_10, and its die grew by
+1.2%. scripts/cut_demand.py (runs/flow_cut_demand.rst gives the method) on
+the two placed databases shows where the demand grew. The nets that cross
+the north-south cut lines at x = 60 and 90 um, over the hold-buffer block,
+rose from 7,201 and 6,755 to 8,280 and 8,731, against 9,416 tracks (ratio
+0.93 at x = 90 um, from 0.73). At x = 90 um the scan's nets rose from 2,340
+to 4,872, so the second scan stage, whose column selects read every position
+of the flit, is spread across the front. Review finding R28 stays open, and
+no detailed route was started on this database.
 
 6 Checks
 ========
