@@ -296,3 +296,69 @@ dense flits followed by full-rate traffic, the credit bounds (96 beats after
 enable with the new stage, or the registered done and jump columns against
 the walk's own.
 
+
+8 Review of the beat-wide front
+===============================
+
+The revision of plan section 12 (the beat-wide front, the per-beat walk, the
+hold-buffer columns in the east) was reviewed before its RTL was written, by
+a reviewer who had no part in it and had only the requirements, the plan and
+the interface specification. Cases were worked by hand, cycle by cycle, from
+the plan's own tables. The findings below were shown with a failing case, and
+plan section 12 carries each fix.
+
+=====  ===============================================  ========  ==========================================  ================================
+ID     Failing case                                     Severity  Fix                                         Cover
+=====  ===============================================  ========  ==========================================  ================================
+R51    After a stall at the line rate, a read that      serious   One read register for each set, taken by    stalls run, 20-beat stall at the
+       skips to the other set brings beat 1 of a                  decode in stream order.                     line rate with an idle input
+       flit to the single read register ahead of its                                                          cycle at each write phase
+       beat 0, and the walk stops or takes the beats
+       out of order.
+R52    A waiting beat 0 read back in the cycle before   serious   A waiting beat 0 is read only once its      frame run, a new start in the
+       a new flit start discards it enters the front              beat 1 has been registered.                 cycle of a read-back and in the
+       after the discard, and the walk waits for its                                                          cycle after
+       beat 1 for ever.
+R53    The beat after the last waiting beat is loaded   serious   A beat is loaded directly only when no      stalls run, backlogs of one,
+       directly one cycle before the last waiting beat            earlier beat waits, is being read or lies   two and three beats ending at
+       reaches decode, and the two are walked out of              in a read register.                         each write phase
+       order.
+R54    A view of 32 slots and eight more puts the DLP   serious   The next beat's slots follow slot 26 of a   spanning run, starts at slots 18
+       words of beat 1 where the next flit's DWs 0 to             beat 1 (view positions 27 to 34), and the   to 26 of beat 1 with every P and
+       7 belong, so an OHC-A there is read from the               walk takes 27 DWs off the count for beat    OHC, 4 KB writes from each start
+       DLP, and a count of 32 DWs a beat misplaces                1.                                          position
+       the end of a long TLP.
+R55    Interface section 5.3 gives ``LANES`` as 3, so   moderate  Sections 5.3 and 6.3 of the interface       rules and groups runs, four to
+       a fourth TLP's ``err_lane`` differs from a                 specification are listed among the          eight TLPs a flit, ``err_lane``
+       four-lane RTL.                                             changes and updated for four lanes.         and log word 4
+R56    Three flits of five TLPs in beat 0 put the walk  moderate  The 14-cycle limit is stated for beats of   groups run, dense flits ahead of
+       one cycle behind each, the four window entries             at most four starts, and a fifth window     a one-TLP flit
+       fill, and a one-TLP flit behind them leaves                entry keeps one extra group cycle off the
+       after 15 cycles.                                           read path.
+R57    A mark stage loaded from the head record while   serious   Marks are formed once a flit is complete,   stalls run, ``eg_ready`` low for
+       ``eg_ready`` is low overwrites the marks of the            by a pointer of their own, and stored       one and two cycles at each beat
+       beat waiting in it, or, recomputed every                   with the capture entry.                     position at the line rate
+       cycle, halves the egress rate.
+R58    Six capture entries pass six beats in seven      moderate  An entry freed by the output register's     workload run, ``BACKLOG`` and
+       cycles unless an entry freed by the output                 load can take a move in the same cycle.     ``OVERFLOW_COUNT`` at zero
+       load can be loaded in the same cycle, and the
+       hold buffer then fills at the line rate.
+R59    With 64 flits held, a new start that discards a  minor     The discarded flit's address is released    stalls run, a start that discards
+       waiting beat 0 is refused by one section and               before the overflow test, so the new flit   beat 0 with 64 flits held
+       taken by another.                                          is taken.
+R60    A stray beat 1, or the beat 1 of a refused       moderate  A beat is written only when its flit holds  frame run, a stray beat 1 and an
+       flit, written at the current address overwrites            an address.                                 overflow-refused flit during a
+       a held flit's beat 1.                                                                                  stall
+R61    The track count of 12,000 at the cuts ignores    minor     Cuts are counted with the macro blockage,   cut counts of the first placed
+       the macros' M2 and M4 blockage; over a column              at every column and at the log macros.      database of the revised RTL
+       the three beat buses take about 0.6 of the
+       tracks that are left.
+=====  ===============================================  ========  ==========================================  ================================
+
+The reviewer found no failing case for back-to-back flits with at most four
+starts in each beat (11 cycles), isolated flits with idle cycles between beats
+and flits, a beat 0 discarded while in decode, in the table stage or in the
+window, headers and prefix runs that cross the beat boundary once the view of
+R54 is used, lane numbering across the beat boundary, the 11-bit carried
+count, the credit bounds of 55 flits and 96 beats, a reset of either domain
+alone, the lane-gate enables, the gated-flop share, or the channel mouths.

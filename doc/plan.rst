@@ -547,227 +547,322 @@ run place_lanes3. The block
 is therefore well above the planned size, although every wide register loads
 through a local gate and the gather keeps only the DWs that a lane reads.
 
-12 Revision for the next pass
-=============================
+12 Revision: beat-wide front
+============================
 
 12.1 Cause
 ----------
 
-Sections 1 to 11 describe the design that runs flow_pass_6 and flow_pass_7
-built. Its global route ended with 363,025 tracks of overflow, almost all on
-the east-west layers, and the nets that cross a north-south cut line over the
-west half of the block number 0.75 to 0.81 of the east-west tracks there
-(runs/flow_cut_demand.rst, review finding R28). Three things add up at those
-cuts:
+Sections 1 to 11 describe the design of run place_pipeline_7. Its placed
+setup met the target (-5.4 ps), but its global route ended with 628,705
+tracks of overflow, and the nets that cross the cut at x = 90 um reached 0.93
+of the east-west tracks (runs/place_pipeline.rst). Two structures drive that
+demand, and the synthesis (149,422 cells) stands 49% above the planned
+100,000:
 
-* the front logic (window, decode, scan, walk, gather) lies in a band 120 um
-  high above the hold-buffer block, where the macros take M2 and M4 from the
-  tracks below it,
-* the window feeds both the extractor in the west and egress in the east, so
-  its 8,192 data flops spread over the whole width of the block,
-* four buses are flit-wide (2,048 bits): ingress to the hold buffer and the
-  window, hold-buffer read data to the window, and the window to egress.
+* the scan's table stage and the walk build columns in which each of the 59
+  DW positions selects among all positions (the two-hop and done columns),
+  so their wiring grows with the square of the flit width, and walk and scan
+  hold about 38,000 cells,
+* four buses are flit-wide (2,048 bits): beat 0 staging and beat 1 into the
+  hold buffer and the window, hold-buffer read data into the window, and the
+  window into egress, and the window's 7,552 flops feed both the extractor
+  in the west and egress in the east.
 
-The clock spine lost its wide rule in that congestion (GRT-0273), and the tap
-buffer inputs saw 2.53 ns of slew at SS (R29). This section gives the changes
-planned for the next pass. They were reviewed as section 6 of the design
-review describes, and the fixes of findings R30 to R43 are included. One rule
-of the interface specification changes (section 12.3). No port or register
-changes.
+The revision below replaces the flit-wide front and data path. The check
+lanes, the header log, the registers and the AHB bridge are kept. Three parts
+of the interface specification change: the overflow rule (section 12.8), the
+lane count of its section 5.3, which becomes 4, and the latency rule of its
+section 6.3, which is recounted and stated per beat (section 12.7). No port or
+register changes. The revision was reviewed before its RTL was written, and
+its fixes of findings R51 to R61 are included.
 
-12.2 Beat-wide data path
-------------------------
+12.2 Beats through the front
+----------------------------
 
-Every flit bus becomes a beat bus of 1,024 bits, and each transfer takes two
-cycles, one for each beat. At one flit every two cycles each bus is therefore
-used in every cycle, as the ingress and egress ports are. The changes are
-listed below.
+The front works on beats, not on flits. A beat has 32 DW slots. Beat 0 of a
+flit carries TLP DWs 0 to 31, and beat 1 carries TLP DWs 32 to 58 in its slots
+0 to 26. Slots 27 to 31 of beat 1 hold the DLP, CRC and FEC bytes, which the
+front never decodes. Every stage of the front takes one beat a cycle, so the
+front keeps pace with the ingress port, whose beats arrive at most one a
+cycle.
 
-=====================  ====================================  ====================================
-Path                   Present                               Revised
-=====================  ====================================  ====================================
-hold-buffer write      flit from beat 0 staging and beat 1,  beat k from the beat register into
-                       both sets in one cycle                set k in the next cycle
-hold-buffer read       both sets in one cycle, into the      one set a cycle, set 0 first, on
-                       window flit-wide                      one beat bus into the window
-window load            flit-wide                             beat-wide, beat k into half k of
-                                                             the entry
-window to egress       flit-wide, one cycle                  beat-wide, flits in order, beat 0
-                                                             and then beat 1
-beat 0 staging         1,024 bits wait for beat 1            removed
-=====================  ====================================  ====================================
+The units of the front and the data path are listed below in data-flow
+order.
 
-Set 0 is written in the cycle after beat 0 is registered, and set 1 in the
-cycle after beat 1. The read data of the two sets share one beat bus, so
-each channel has a 256-bit 2:1 select at its mouth, and at most one set is
-read in a cycle, set 0 first when both are due (R32). A set's read waits for
-a cycle without a write to that set. For a legal beat sequence a set is
-written at most once in two cycles, so each half of a read-back waits at
-most one cycle. A run of flit starts writes set 0 in every cycle and holds
-off its reads for the length of the run (R35). Nothing is lost, because the
-flits in the hold buffer wait.
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+ingress            beat register, beat sequence and mask checks, flit tag
+hold buffer        set ``k`` written with beat ``k`` of every flit, read-back
+                   of waiting beats on one beat bus
+read registers     one per set, the read-back beats, in the front
+window             five beat entries, gather view and move to egress
+decode             per-slot kind and TLP end of one beat
+walk               per-beat tables and framing walk, groups of starts
+gather             one header record for each start of a group
+check lanes        ``LANES`` = 4 lanes, two stages each, unchanged rules
+sequencer          flit records of starts, ends, verdicts at starts
+egress             six beat capture entries, marks, output register
+=================  ==========================================================
 
-The choice between the window and the hold buffer is made once, when beat 0
-is taken: the flit is loaded into the window when an entry half 0 is free
-and no older flit waits in the hold buffer. That entry is reserved until the
-flit's beat 1 is taken, or until a new flit start reuses it. A flit whose
-beat 0 found no free half is read back whole, and it stops counting as
-waiting only when its set 1 has been read (R33). The next flit counts as
-present for the gather only once its beat 1 is in the window, which is
-at the end of cycle 4 for back-to-back flits, three cycles before the gather
-needs it.
+Every bus between units is one beat wide (1,024 bits with its tag) or
+narrower. A beat is written to the hold buffer in the cycle after it is
+registered, when it belongs to a flit that holds a hold-buffer address (a
+beat in sequence whose flit was not refused, R60). In the same cycle it is
+decoded and loaded into a window entry when the front can take it and no
+earlier beat waits in the hold buffer, is being read or lies in a read
+register (R53). Otherwise it waits in the hold buffer and is read back in
+stream order (section 12.5). The beat data therefore crosses the block from west to east
+on one path: the beat register at the ingress pins, the window in the front,
+the hold-buffer columns, and egress at the east edge. The hold-buffer read
+bus returns along the same path.
 
-Each half of a window entry is free once its own beat has moved to egress,
-and the read of set k for the next read-back is issued in the cycle before
-half k becomes free, so that its data is loaded on the edge of the move, as
-section 3.1 allows for a whole entry (R30). The move bus serves flits in
-order, and a beat 0 waits while the beat 1 of an older flit moves (R31).
-Beat 0 of a flit moves to its capture entry in the cycle of its last gather
-at the earliest, and beat 1 in a later cycle. Egress loads beat 0 into the
-output register at cycle 11, so the move of beat 1 is not on the latency
-path, and every beat still leaves 12 cycles after it is presented.
+12.3 Decode and walk
+--------------------
 
-The hold of one entry half is listed below, counted from the edge that
-loads it to the edge on which its beat moves. A read-back is issued so that
-its set 0 data lands on the edge of the move that frees half 0, and its set 1
-data one cycle later.
+Decode classifies each slot of a beat (NOP, prefix, header DW0) and computes
+for each slot the end ``p + size`` of a TLP whose header DW0 would lie there
+(11 bits, from the DW0 fields alone). It needs no state and takes one beat a
+cycle.
 
-==========================  ====================  ===============================
-Flit                        Half held (cycles)    Steps while held
-==========================  ====================  ===============================
-1 to 3 TLPs, loaded         6                     decode, two scan stages, walk,
-directly or read back                             gather with the move of beat 0
-4 to 6 TLPs                 7                     one more walk cycle
-==========================  ====================  ===============================
+The walk holds the carried state of the stream between beats: the DWs left in
+the current TLP (11 bits, R4) and an open flag for a TLP whose start has been
+seen and whose header DW0 has not. For each beat it gives the start and end
+bits of the beat's slots and the starts in stream order, in groups of up to
+``LANES`` a cycle. A beat with ``n`` starts takes ``max(1, ceil(n / 4))``
+group cycles, so a flit with at most four starts in each beat passes at one
+beat a cycle. A flit of up to four TLPs therefore never slows the front, and
+a flit with more TLPs than lanes takes at most one more cycle for each
+further group of four, as the requirements allow.
 
-Four entries therefore turn four flits in six or seven cycles. The read bus
-and the move bus, each one beat a cycle, then set the rate of the read path
-at one flit every two cycles, which drains a backlog at 0.029 flits a cycle
-while flits arrive at the 1,024 Gb/s line.
+No structure of the walk lets a slot select among all slots. Three forms of
+the walk were synthesized and timed alone at SS before one was chosen
+(runs/walk_study.rst):
 
-Each half of every window entry and every capture entry has its own local
-clock gate, enabled by the load of that half (R36). The window has eight and
-egress six such gates, and the beat 0 staging gate is removed with its
-register.
+* a direct walk over the beat, with up to four hops a cycle, each a 32-to-1
+  select from the walk's head into the per-beat start and next tables, which
+  are 5-level suffix scans,
+* a segmented walk, in which the carried entry passes four segments of eight
+  slots a cycle, each an 8-to-1 select of the segment's precomputed exit, and
+  the starts are then handed out four at a time from the beat's start bits,
+* a one-hot walk, in which the entry is carried as a one-hot vector through
+  per-segment transfer masks by AND-OR selects.
 
-12.3 Hold-buffer overflow
+The study records the cells, the flops and the loop path of each. The chosen
+form is the unit ``tlpchk_walk``. Its tables are formed in one stage
+register after decode, and its loop register holds the carried state.
+
+12.4 Gather and lanes
+---------------------
+
+The gather takes one group a cycle and selects, for each start, the nine record
+DWs that a lane reads (up to four prefix DWs, the 4-DW header base and the
+first OHC DW) from a view of the beat's TLP DWs followed by the first eight
+slots of the next beat in the stream. For beat 0 the view is slots 0 to 31 and
+then slots 0 to 7 of beat 1 of the same flit at positions 32 to 39. For beat 1
+it is slots 0 to 26 and then TLP DWs 0 to 7 of the next flit at positions 27
+to 34, so the DLP, CRC and FEC slots never enter a record (R54). An 8-DW 2:1
+select on the beat index places the next beat's slots. A record never needs
+more than the view, because its judged DWs end at most eight DWs after its
+start. The walk likewise takes 32 DWs off the carried count for beat 0 and 27
+for beat 1.
+
+A beat 0 is walked only once beat 1 of its flit has been taken, so its view is
+always complete, and a beat 0 that a new flit start discards (interface
+specification, section 3.1) leaves the front without a walk (section 12.6).
+A start in beat 1 whose judged DWs run past DW 58 waits until the next flit's
+beat 1 has been taken, so that the discard of that flit's beat 0 can never
+reach a judged record.
+
+TLP ``i`` of a flit goes to lane ``i mod LANES``, as the interface
+specification states. The groups of beat 0 start at lane 0, and the groups of
+beat 1 start at the lane after beat 0's last start, so the gather rotates the
+group's starts by the count of starts that the flit has handed out.
+``LANES`` becomes 4, the plan's value. The lane's rules, stages and ports
+are unchanged.
+
+12.5 Hold buffer and read-back
+------------------------------
+
+Set 0 is written with beat 0 of a flit in the cycle after the beat is
+registered, and set 1 with beat 1. Both beats of a flit share one address. A
+set is therefore written at most once in two cycles for a legal beat
+sequence, and never waits. The read data of the two sets share one beat bus
+to the front, so each channel has a 256-bit 2:1 select at its mouth and at
+most one set is read in a cycle. The read data is registered in the front in
+the cycle after the read, in the read register of its set, and from there it
+is decoded and loaded into the window like a beat from the port. Decode takes
+the two read registers in stream order, so a beat read early waits in its
+register (R51).
+
+Waiting beats are read back in stream order. A read of set ``k`` can use
+every cycle in which set ``k`` is not written. At the line rate the written
+set alternates, and each idle input cycle swaps its phase, after which the
+next waiting beat may find its set written. The read then takes the
+following waiting beat from the other set, when it waits and its read
+register is free, and the skipped beat in the next cycle. No read slot is lost
+at a phase change, so the read path runs at one beat a cycle and a backlog
+drains at the rate of the idle input cycles, about 0.06 beats a cycle at the
+1,024 Gb/s line (R30). A waiting beat 0 is read only once its beat 1 has been
+registered, so a beat that is read back can never be discarded (R52).
+``BACKLOG`` counts the flits with at least one beat still waiting.
+
+A flit counts against the hold buffer from its beat 0, and its address is
+released once its beat 1 has left the window for egress. A discarded beat 0
+leaves its address to the flit that follows. Beat 0 is written only while
+fewer than 64 flits are held, counting after the release of a discarded flit's
+address in the same cycle (R59), and a flit whose beat 0 is refused adds one
+to ``OVERFLOW_COUNT`` and is discarded with its beat 1 (section 12.8).
+
+12.6 Window and discard
+-----------------------
+
+The window has five beat entries in a ring, each with its beat data, header
+flags, flit tag and beat index, each loaded through a local gate. Decode reads
+the beat register or a read register directly, and the window holds the beat
+from the cycle after its load until it moves to egress. The gather reads the
+entry of its group's beat and slots 0 to 7 of the entry after it. A beat moves
+to egress on the move bus in the cycle of its last group, in stream order,
+when a capture entry is free. An entry whose beat moves at the end of a cycle
+counts as free for a load at the end of the same cycle.
+
+At the line rate a beat holds its entry for three cycles (decode, tables,
+walk) and moves in the gather cycle. The fourth entry covers a beat 0 that
+waits for its beat 1, and the fifth keeps one extra group cycle, as a beat
+with five to eight starts takes, from sending the stream through the read
+path (R56).
+
+A beat 0 that a new flit start discards lies in the front at most in decode,
+in the table stage or in the window, never behind the walk, because the walk
+waits for beat 1. The ingress port flags the discard with the old tag, and
+the front drops that beat from every stage that holds it. The new flit gets a
+new tag and reuses the hold-buffer address.
+
+12.7 Sequencer, egress and latency
+----------------------------------
+
+The sequencer keeps one record per flit in an 8-entry ring, as in section
+3.3. The walk writes the start and end bits of each beat into the half of the
+record that the beat covers, and adds the beat's starts to the record's count,
+and the record is walked when beat 1 is. Each verdict sets the drop bit at its
+start. A flit is complete when it is walked and its verdict count equals its
+start count.
+
+Egress holds six beat capture entries, each loaded through a local gate from
+the move bus. A mark pointer of its own forms the marks of each captured beat
+once its flit is complete (start and end bits of the beat's half of the
+record, and the drop marks by a segmented scan over the beat's 32 slots, in
+which a start sets the state to its verdict and the slot after an end clears
+it, with the state carried from the previous beat) and stores them with the
+entry (R57). The output register takes the head entry's beat and marks when
+they are formed. ``eg_ready`` reaches only the output register's gate enable
+and the head pointer, as before. An entry freed by the output register's load
+can take a move in the same cycle (R58).
+
+The cycle plan is listed below for back-to-back flits with at most four TLPs
+in each beat and ``eg_ready`` held high. Cycle 0 is the cycle in which beat 0
+is presented.
+
+=====  ========================================================================
+Cycle  Beat 0 of the flit (beat 1 follows one cycle later)
+=====  ========================================================================
+0      presented, registered
+1      written to set 0, decoded, loaded into a window entry
+2      walk tables
+3      walk, group registered (beat 1 was taken at the end of cycle 1)
+4      gather into the lane input registers, lane-gate enables from the
+       registered group, beat moved to a capture entry
+5, 6   lane stages, verdicts registered at the end of cycle 6
+7      verdicts of beat 0 into the flit record
+8      verdicts of beat 1 into the flit record, the flit complete
+9      mark stage
+10     output register loaded
+11     beat 0 on egress (beat 1 in cycle 12)
+=====  ========================================================================
+
+Each beat therefore leaves 11 cycles after it was presented, against the limit
+of 14. Each further group of four starts in a beat adds one cycle, and so
+does each further group of an earlier beat that is still being walked or
+gathered. The 14-cycle limit therefore holds for a stream in which no beat
+carries more than four starts (R56), which covers every flit of up to four
+TLPs. At the line rate a beat holds its capture entry for six cycles
+(moved at cycle 4 or 5, sent at the end of cycle 10 or 11), which sets the six
+entries.
+
+12.8 Hold-buffer overflow
 -------------------------
 
-A flit counts against the hold buffer from its beat 0. Set 0 is written only
-while fewer than 64 flits are held, set 1 only for a flit whose beat 0 was
-accepted, and an address is released only when both of its halves have been
-read (R34). The overflow rule of the interface specification (section 6.4)
-therefore changes from a flit that completes while 64 flits are held to a
-flit whose beat 0 is taken while 64 flits are held. Only a port that exceeds
-its credits reaches it.
+A flit counts against the hold buffer from its beat 0, so the overflow rule of
+the interface specification (section 6.4) changes from a flit that completes
+while 64 flits are held to a flit whose beat 0 is taken while 64 flits are
+held. Only a port that exceeds its credits reaches it. The pipeline holds at
+most the beats of the window, the read register, the capture entries and the
+output register, about six flits, so the credit bound of 55 flits and the
+96-beat stall bound stand.
 
-12.4 Floorplan
---------------
+12.9 Size
+---------
 
-The hold-buffer block moves to the south-east corner, so that the front
-logic has the full height of the core in the west. Its width is unchanged
-(four channels and columns at the 51.3 um pitch of the M5 grid, a fifth
-channel and the log header macro, 239.7 um), and it ends 20 um west of the
-core's east edge. The set 1 macros end at y = 96.48 um. The regions are
-disjoint and are listed below for the present die of 349.218 x 218.430 um
-(run flow_pass_7), with the cell area expected in each after the scan swap
-(R41, R42).
+The estimate of the revised block at ``LANES`` = 4 is listed below, from the
+unit sizes of section 11.2 scaled to the beat and from the flop counts.
 
-==================  ================================  ===========================================  =======
-Region              Place (um)                        Contents                                     Density
-==================  ================================  ===========================================  =======
-front               x 1 to 88 at full height, and     ingress, window, decode, scan, walk, gather  47%
-                    x 88 to 200 above the block
-lanes               x 200 to 260, above the block     three check lanes around their gates         about
-                                                                                                   30%
-control             x 260 to 300 above the block,     sequencer, registers, FIFO link side,        56%
-                    and x 300 to 325 above y 194      hold-buffer control, the 256x32 log macro
-egress              x 300 to 348, y 97 to 194, and    capture entries, output register             58%
-                    the 20 um strip east of the
-                    block
-hold-buffer block   x 88 to 328, y 1 to 96.5          columns and channels as in section 8.2
-keep-out            x 325 to 349, y 194 to 218        process and voltage monitor
-==================  ================================  ===========================================  =======
+===================  ===========  ===============================================
+Unit                 Cells        Largest item
+===================  ===========  ===============================================
+window               about 9,000  five beat entries, gather and move selects
+egress               about 13,000 six capture entries with their marks, read select
+walk and tables      about 8,000  the study's chosen form
+decode               about 3,000  per-slot end
+gather               about 8,000  four selects of nine DWs from 40
+lanes (4)            about 7,000  stage registers
+sequencer            about 5,000  eight flit records
+ingress, read regs.  about 4,500  beat register and two read registers
+hold buffer          about 2,000  addresses, waiting beats, read scheduling
+log, control, AHB    about 7,500  unchanged
+===================  ===========  ===============================================
 
-The soft blockage of section 8.2 east of the log macro becomes the 20 um
-strip, which only the output flops of the DWs whose pins lie beside the
-block may use. The window is held to x 1 to 120 um by a region, so that the
-content of each cut is fixed.
+About 67,000 cells before the buffers of flat synthesis, and about 80,000 to
+92,000 after them, with about 21,000 flops. The locked planned size is
+100,000 cells.
 
-The usable east-west tracks are counted from the core height with one M2
-track in seven taken by the rail and about six M6 tracks taken by each
-strap: 12,178 at a cut through the front and about 8,080 at a cut over the
-block (R40). The demand expected at each cut is listed below, counting the
-bus bits that cross it and taking the extractor's own crossings from
-runs/flow_cut_demand.rst.
+12.10 Floorplan
+---------------
 
-==========  ================================================  =======  =======  =====
-Cut x (um)  Crossing                                          Nets     Tracks   Ratio
-==========  ================================================  =======  =======  =====
-60          extractor (scan, window, decode, walk), beat      about    12,178   0.50
-            buses to the block and from it                    6,100
-120         write to slices 1 to 3, read bus, move to         about    8,080    0.57
-            egress, extractor spill                           4,600
-175         write and read of slices 2 and 3, move to         about    8,080    0.46
-            egress, lane records (about 900)                  3,700
-260         move to egress, verdicts and flit records         about    8,080    0.27
-                                                              2,200
-==========  ================================================  =======  =======  =====
+The outline is derived again from the first synthesis of the revised RTL, at
+48% starting utilization and aspect 1.6. The regions follow the data flow from
+west to east and are disjoint:
 
-These figures are estimates from bus widths. The next pass measures them with
-scripts/cut_demand.py, given the same track capacity, on the placed database
-before it routes. Each channel mouth carries about 530 signals (write, read
-and select for one slice) against about 1,100 usable vertical tracks.
+==================  ==============================================  =========================
+Region              Place                                           Contents
+==================  ==============================================  =========================
+front               the west part of the core at full height        ingress, read register,
+                                                                    window, decode, walk,
+                                                                    gather
+lanes and control   between the front and the hold-buffer block     four lanes, sequencer,
+                                                                    registers, FIFO link side,
+                                                                    log logic
+log                 north edge, beside the error and AHB pins       both log macros
+hold-buffer block   four columns and channels, south-east, with     eight 64x256 macros and
+                    egress east of them                             their channels
+egress              the east strip at full height below the         capture entries, mark
+                    keep-out                                        stage, output register
+keep-out            the 24 um square at the north-east corner       process and voltage monitor
+==================  ==============================================  =========================
 
-12.5 Clock trunk
-----------------
+The three beat buses (write, read, move) cross the lanes and control region
+east to west, about 3,200 nets with their tags, against about 12,000
+east-west tracks there (M2, M4 and M6 over the full core height). Over a
+hold-buffer column the macros take M2 and M4, which leaves about 4,500 tracks
+on M4 and M6 after the M6 straps, and about 2,700 bus nets still cross there
+(R61). The cut ratios are measured with scripts/cut_demand.py on the placed
+database, with a cut at every column and at the log macros, and routing starts
+only when every ratio is at most 0.6.
 
-Three root buffers stand side by side beside the ``link_clk`` pin, each on
-the pin's net, and each drives one spine net with a wide rule of 0.16 um on
-M6 and M7: the front taps (front gates and a west ungated tap for the beat
-registers), the taps above the block as far as x = 200 um (sets), and the
-taps east of it (lanes, log, egress, an east ungated tap for the registers,
-pointers, FIFO link side and synchronizers) (R38). Every regional gate is
-still exactly two buffers from the pin. The east spine, the longest at about
-354 um, is estimated at 178 ps of slew and 144 ps of delay to its taps at SS.
+12.11 Clock regions
+-------------------
 
-Insertion is budgeted by stage: about 150 ps from the pin to the regional
-gate outputs and about 200 ps from a gate to its leaves. The wide registers
-that now sit under a local gate below a regional gate (window halves,
-capture halves, output register halves) are fed from their tap through a
-gate of their own, with the regional enable in each local enable, which
-removes one gate and one buffer level (about 75 ps). The front and egress
-regions get more gates, so that no leaf lies more than about 40 um from its
-gate (R37). The ``hclk`` tree is built to the mean insertion of the
-``link_clk`` leaves with a delay chain at its root, as before (R10, R39),
-and the clock report gives both trees of ``scan_clk`` together.
-
-The wide rule was dropped only under congestion, so the clock report of the
-next pass reads the layer and width of every spine segment after global
-route, and that run stops when any segment has lost its rule.
-
-12.6 First build
-----------------
-
-A first implementation was built to global placement (runs/revision_trial.rst).
-It did not lower the cut demand, because only the window was held west and
-the scan tables and the walk spread east along the block, and its dense run
-missed the R30 drain after a stall in a stream of four-TLP flits. The main
-line keeps the design of sections 1 to 11 until a build of this section
-passes the bench and lowers the cut ratios. Two more trials kept the
-extractor and ingress as modules in synthesis, so that a region could hold
-all their cells. West of the block the cut ratios then fell to 0.26 and
-0.31, but the front's 14,515 um2 of cells did not fit west of the block, and
-the window sat above the block, where the cuts read 0.63 to 0.87. The floor
-plan of section 12.4 therefore needs a smaller front or more of the width
-for it.
-
-Two later trials met the R30 drain with a change of the read scheduling (a
-spare read slot serves set 0 when set 1 is one flit behind) and gave the
-front more of the width: the row holds only the four columns, at the core's
-east edge, and the log header stands mirrored in the north-west corner. The
-front region is then the core west of the block at full height, 141 um wide.
-Every cut ratio fell under 0.75, and the study route of the legal placement
-halved the overflow of the main line (154,017 against 302,607 tracks), while
-setup after placement and repair was 117 ps worse (-342.1 ps). The front
-must still shrink before this floor plan routes.
+The regional gates stay as in section 7: front, one gate per lane (four),
+set 0, set 1, egress and log, with the ungated tap. The window entries, the
+read register, the capture entries and the output register load through local
+gates below their regional gate.
