@@ -238,7 +238,7 @@ is judged (section 9.3).
 ---------
 
 The TLPs that start in a flit are numbered from 0 in stream order. TLP ``i`` of
-a flit is judged by check lane ``i mod LANES`` (``LANES`` is 3). ``err_lane``
+a flit is judged by check lane ``i mod LANES`` (``LANES`` is 4). ``err_lane``
 and the log record carry this number.
 
 6 Egress
@@ -283,30 +283,33 @@ with ``P`` of 4 or less these are the DWs from its start to the end of its OHC,
 and for a larger ``P`` the first eight DWs of its record. When they run into the
 next flit, the flit is held until that flit arrives.
 
-Each beat leaves 12 cycles after it was presented when its flit has at most
-``LANES`` TLPs, its neighbours arrive back to back, no earlier flit is still
-held and ``eg_ready`` is high. Each further group of ``LANES`` TLPs in the flit
-adds one cycle, and so does each further group of an earlier flit that is still
-being judged. The limit of 14 cycles applies to flits of at most four TLPs in
-a stream whose flits carry at most ``2 * LANES`` TLPs each, because the walk
-then keeps pace with the line and no flit waits behind an earlier one. Behind a
-larger flit the rule for further groups applies. A flit of four TLPs that
-follows a flit of ten leaves 15 cycles after it was presented (section 4 of the
-design plan gives the cycle plan).
+Each beat leaves 11 cycles after it was presented when each beat of its flit
+carries at most ``LANES`` starts, its neighbours arrive back to back, no earlier
+beat is still held and ``eg_ready`` is high. Each further group of ``LANES``
+starts in a beat of the flit adds one cycle, and so does each further group of
+an earlier beat that is still being judged. The limit of 14 cycles applies to
+flits of at most four TLPs in a stream whose beats carry at most ``LANES``
+starts each, because the block then takes one beat a cycle and no beat waits
+behind an earlier one. Behind a beat with more starts the rule for further
+groups applies.
 
 6.4 Flow control
 ----------------
 
-The block holds 64 flits in its hold buffer and seven more in its window and
-capture registers. The port must return credits only for beats transferred at
-egress, and advertise them such that no more than 55 flits are ever between
-their first ingress beat and their last egress transfer. With the seven flits
-that the pipeline holds at line rate, this bounds a downstream stall to 96 beats
-(48 flits). The header credits must also keep the backlog of dense flits within
-the hold buffer (the integration notes give the bounds). A flit that completes
-while the hold buffer holds 64 flits is discarded and adds one to
-``OVERFLOW_COUNT``. Framing after a discarded flit, for this reason or for a
-beat out of sequence (section 3.1), is not recovered until a reset.
+A flit takes a place in the hold buffer from its beat 0 until its beat 1 is
+passed on towards egress, and the block holds up to four more flits between
+that point and the egress port. The hold buffer has 64 places. The port must
+return credits only for beats transferred at egress, and advertise them such
+that no more than 53 flits are ever between their first ingress beat and their
+last egress transfer. With the five flits that the block holds at line rate,
+this bounds a downstream stall to 96 beats (48 flits). The header credits must
+also keep the backlog of dense flits within the hold buffer (the integration
+notes give the bounds). A flit whose beat 0 is taken while the hold buffer
+holds 64 flits is discarded with its beat 1 and adds one to
+``OVERFLOW_COUNT``. A new flit start that discards a waiting beat 0 (section
+3.1) frees that flit's place before the test. Framing after a discarded flit,
+for this reason or for a beat out of sequence (section 3.1), is not recovered
+until a reset.
 
 7 Error reports and header log
 ==============================
@@ -391,9 +394,9 @@ The registers are listed below. Counters are 32 bits and wrap. A write of any
 value to a counter clears it. When a write clears a counter in the same cycle
 as an event, the counter holds the event's increment afterwards.
 
-=======  ================  ======  ========  ========================================
+=======  ================  ======  ========  ================================================
 Offset   Name              Access  Reset     Content
-=======  ================  ======  ========  ========================================
+=======  ================  ======  ========  ================================================
 0x000    ID                RO      544C5043  block identifier
 0x004    CTRL              RW      0000001F  4:0 RULE_EN, 10:8 MPS
 0x008    TC_MAP            RW      00000001  7:0, bit t set when TC t is mapped
@@ -406,8 +409,8 @@ Offset   Name              Access  Reset     Content
 0x024    LOG_WR            RO      0         8:0 next free log entry
 0x028    LOG_RD            RW      0         8:0 oldest unread log entry
 0x02C    TIMESTAMP         RO      0         15:0 link_clk cycles since reset
-0x030    BACKLOG           RO      0         6:0 flits waiting in the hold buffer
-=======  ================  ======  ========  ========================================
+0x030    BACKLOG           RO      0         6:0 flits with a beat waiting in the hold buffer
+=======  ================  ======  ========  ================================================
 
 RC means read, and cleared by a write. Unused bits read 0. STATUS holds the bits
 below. Bits 2 to 4 are sticky and cleared by writing 1.
