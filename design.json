@@ -11,7 +11,6 @@
     "rtl/tlpchk_hold_buffer.sv",
     "rtl/tlpchk_window.sv",
     "rtl/tlpchk_decode.sv",
-    "rtl/tlpchk_scan.sv",
     "rtl/tlpchk_walk.sv",
     "rtl/tlpchk_gather.sv",
     "rtl/tlpchk_extractor.sv",

@@ -67,46 +67,53 @@ module tlpchk import tlpchk_pkg::*; (
   logic                              egress_clk;
   logic [LANES-1:0]                  lane_clk;
 
-  // Ingress to hold buffer
-  logic                              flit_valid;
-  logic [FLIT_DWS*32-1:0]            flit_data;
+  // Beat bus
+  logic                              beat_valid;
+  logic                              beat_index;
+  logic [BEAT_DWS*32-1:0]            beat_data;
+  logic                              beat_discard;
   logic                              frame_error;
+  logic                              overflow;
   logic                              ingress_busy;
 
-  // Hold buffer to window
-  logic [1:0]                        window_free;
-  logic                              load_valid;
-  logic [FLIT_DWS*32-1:0]            load_data;
-  logic [SEQ_BITS-1:0]               load_seq;
-  logic                              hold_clock_enable;
-  logic                              read_pending;
-  logic                              overflow;
+  // Hold buffer
+  logic                              direct;
+  logic                              flit_release;
+  logic [1:0]                        read_room;
+  logic [1:0]                        read_valid;
+  logic [BEAT_DWS*32-1:0]            read_data;
+  logic                              waiting;
   logic [HOLD_BITS:0]                backlog;
+  logic                              hold_full;
+  logic                              hold_clock_enable;
+  logic                              hold_busy;
 
   // Extractor
+  logic                              load_valid;
+  logic [SEQ_BITS-1:0]               load_seq;
   logic [LANES-1:0]                  record_valid;
-  logic [LANES-1:0][KEPT_DWS*32-1:0]  record_dws;
+  logic [LANES-1:0][KEPT_DWS*32-1:0] record_dws;
   logic [LANES-1:0][2:0]             record_prefix;
   logic [LANES-1:0][SEQ_BITS-1:0]    record_seq;
   logic [LANES-1:0][5:0]             record_pos;
-  logic [LANES-1:0][5:0]             record_end;
   logic                              walk_valid;
   logic [SEQ_BITS-1:0]               walk_seq;
-  logic [TLP_DWS-1:0]                walk_sop;
-  logic [TLP_DWS-1:0]                walk_eop;
-  logic [TLP_DWS-1:0]                walk_lead;
-  logic [5:0]                        walk_starts;
+  logic                              walk_index;
+  logic [BEAT_DWS-1:0]               walk_sop;
+  logic [BEAT_DWS-1:0]               walk_eop;
+  logic [3:0]                        walk_starts;
   logic                              move_valid;
-  logic [FLIT_DWS*32-1:0]            move_data;
+  logic [BEAT_DWS*32-1:0]            move_data;
   logic [SEQ_BITS-1:0]               move_seq;
+  logic                              move_index;
   logic                              move_ready;
+  logic                              record_free;
   logic                              extractor_busy;
 
   // Lanes
   logic [LANES-1:0]                  verdict_valid;
   logic [LANES-1:0][SEQ_BITS-1:0]    verdict_seq;
   logic [LANES-1:0][5:0]             verdict_pos;
-  logic [LANES-1:0][5:0]             verdict_end;
   logic [LANES-1:0]                  verdict_drop;
   logic [LANES-1:0][4:0]             verdict_code;
   logic [LANES-1:0][2:0]             verdict_prefix;
@@ -114,12 +121,12 @@ module tlpchk import tlpchk_pkg::*; (
   logic [LANES-1:0]                  lane_busy;
 
   // Sequencer and egress
-  logic [SEQ_BITS-1:0]               head_seq;
-  logic                              head_complete;
-  logic [TLP_DWS-1:0]                head_sop;
-  logic [TLP_DWS-1:0]                head_eop;
-  logic [TLP_DWS-1:0]                head_drop;
-  logic [TLP_DWS-1:0]                head_lead;
+  logic [SEQ_BITS-1:0]               mark_seq;
+  logic                              mark_index;
+  logic                              mark_complete;
+  logic [BEAT_DWS-1:0]               mark_sop;
+  logic [BEAT_DWS-1:0]               mark_eop;
+  logic [BEAT_DWS-1:0]               mark_drop;
   logic                              egress_busy;
   logic                              record_busy;
 
@@ -148,14 +155,12 @@ module tlpchk import tlpchk_pkg::*; (
     gate_reset <= !link_rst_n;
   end
 
-  // in_valid reaches only the ungated beat registers, and the front gate
-  // opens on their registered copy
-  assign front_enable  = gate_reset || ingress_busy || read_pending || extractor_busy;
+  // in_valid reaches only the ungated beat register, and the front gate opens
+  // on its registered copy and on read data landing in the read registers
+  assign front_enable  = gate_reset || ingress_busy || (|read_valid) || extractor_busy;
   assign set_enable    = gate_reset || hold_clock_enable;
-  // A window load clears a flit record behind the egress gate, and
-  // flit_valid or read_pending covers every such load
   assign egress_enable = gate_reset || egress_busy || record_busy || move_valid ||
-                         walk_valid || (|verdict_valid) || flit_valid || read_pending;
+                         walk_valid || (|verdict_valid) || load_valid;
 
   tlpchk_clock_gate u_gate_front (
     .clk         (link_clk),
@@ -190,17 +195,19 @@ module tlpchk import tlpchk_pkg::*; (
   // ==========================================================================
 
   tlpchk_ingress u_ingress (
-    .clk           (front_clk),
     .port_clk      (link_clk),
     .rst_n         (link_rst_n),
-    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_flit_start (in_flit_start),
     .in_data       (in_data),
     .in_tlp_mask   (in_tlp_mask),
-    .flit_valid    (flit_valid),
-    .flit_data     (flit_data),
+    .hold_full     (hold_full),
+    .beat_valid    (beat_valid),
+    .beat_index    (beat_index),
+    .beat_data     (beat_data),
+    .beat_discard  (beat_discard),
     .frame_error   (frame_error),
+    .overflow      (overflow),
     .busy          (ingress_busy)
   );
 
@@ -209,16 +216,20 @@ module tlpchk import tlpchk_pkg::*; (
     .rst_n        (link_rst_n),
     .set0_clk     (set0_clk),
     .set1_clk     (set1_clk),
-    .flit_valid   (flit_valid),
-    .flit_data    (flit_data),
-    .window_free  (window_free),
-    .load_valid   (load_valid),
-    .load_data    (load_data),
-    .load_seq     (load_seq),
+    .beat_valid   (beat_valid),
+    .beat_index   (beat_index),
+    .beat_data    (beat_data),
+    .beat_discard (beat_discard),
+    .direct       (direct),
+    .flit_release (flit_release),
+    .read_room    (read_room),
+    .read_valid   (read_valid),
+    .read_data    (read_data),
+    .waiting      (waiting),
+    .backlog      (backlog),
+    .hold_full    (hold_full),
     .clock_enable (hold_clock_enable),
-    .read_pending (read_pending),
-    .overflow     (overflow),
-    .backlog      (backlog)
+    .busy         (hold_busy)
   );
 
   // ==========================================================================
@@ -229,25 +240,34 @@ module tlpchk import tlpchk_pkg::*; (
     .clk           (front_clk),
     .rst_n         (link_rst_n),
     .scan_en       (scan_en),
+    .beat_valid    (beat_valid),
+    .beat_index    (beat_index),
+    .beat_data     (beat_data),
+    .beat_discard  (beat_discard),
+    .direct        (direct),
+    .waiting       (waiting),
+    .read_valid    (read_valid),
+    .read_data     (read_data),
+    .read_room     (read_room),
+    .release_flit  (flit_release),
+    .record_free   (record_free),
     .load_valid    (load_valid),
-    .load_data     (load_data),
     .load_seq      (load_seq),
-    .window_free   (window_free),
     .record_valid  (record_valid),
     .record_dws    (record_dws),
     .record_prefix (record_prefix),
     .record_seq    (record_seq),
     .record_pos    (record_pos),
-    .record_end    (record_end),
     .walk_valid    (walk_valid),
     .walk_seq      (walk_seq),
+    .walk_index    (walk_index),
     .walk_sop      (walk_sop),
     .walk_eop      (walk_eop),
-    .walk_lead     (walk_lead),
     .walk_starts   (walk_starts),
     .move_valid    (move_valid),
     .move_data     (move_data),
     .move_seq      (move_seq),
+    .move_index    (move_index),
     .move_ready    (move_ready),
     .busy          (extractor_busy)
   );
@@ -274,14 +294,12 @@ module tlpchk import tlpchk_pkg::*; (
       .record_prefix  (record_prefix[lane]),
       .record_seq     (record_seq[lane]),
       .record_pos     (record_pos[lane]),
-      .record_end     (record_end[lane]),
       .rule_enable    (rule_enable),
       .mps            (mps),
       .tc_map         (tc_map),
       .verdict_valid  (verdict_valid[lane]),
       .verdict_seq    (verdict_seq[lane]),
       .verdict_pos    (verdict_pos[lane]),
-      .verdict_end    (verdict_end[lane]),
       .verdict_drop   (verdict_drop[lane]),
       .verdict_code   (verdict_code[lane]),
       .verdict_prefix (verdict_prefix[lane]),
@@ -295,53 +313,54 @@ module tlpchk import tlpchk_pkg::*; (
   // ==========================================================================
 
   tlpchk_sequencer u_sequencer (
-    .clk                (egress_clk),
-    .rst_n              (link_rst_n),
-    .scan_en            (scan_en),
-    .load_valid         (load_valid),
-    .load_seq           (load_seq),
-    .walk_valid         (walk_valid),
-    .walk_seq           (walk_seq),
-    .walk_sop           (walk_sop),
-    .walk_eop           (walk_eop),
-    .walk_lead          (walk_lead),
-    .walk_starts        (walk_starts),
-    .verdict_valid      (verdict_valid),
-    .verdict_seq        (verdict_seq),
-    .verdict_pos        (verdict_pos),
-    .verdict_end        (verdict_end),
-    .verdict_drop       (verdict_drop),
-    .head_seq           (head_seq),
-    .head_complete      (head_complete),
-    .head_sop           (head_sop),
-    .head_eop           (head_eop),
-    .head_drop          (head_drop),
-    .head_lead          (head_lead),
-    .busy               (record_busy)
+    .clk           (egress_clk),
+    .rst_n         (link_rst_n),
+    .scan_en       (scan_en),
+    .load_valid    (load_valid),
+    .load_seq      (load_seq),
+    .walk_valid    (walk_valid),
+    .walk_seq      (walk_seq),
+    .walk_index    (walk_index),
+    .walk_sop      (walk_sop),
+    .walk_eop      (walk_eop),
+    .walk_starts   (walk_starts),
+    .verdict_valid (verdict_valid),
+    .verdict_seq   (verdict_seq),
+    .verdict_pos   (verdict_pos),
+    .verdict_drop  (verdict_drop),
+    .mark_seq      (mark_seq),
+    .mark_index    (mark_index),
+    .mark_complete (mark_complete),
+    .mark_sop      (mark_sop),
+    .mark_eop      (mark_eop),
+    .mark_drop     (mark_drop),
+    .busy          (record_busy)
   );
 
   tlpchk_egress u_egress (
-    .clk                (egress_clk),
-    .rst_n              (link_rst_n),
-    .scan_en            (scan_en),
-    .move_valid         (move_valid),
-    .move_data          (move_data),
-    .move_seq           (move_seq),
-    .move_ready         (move_ready),
-    .head_seq           (head_seq),
-    .head_complete      (head_complete),
-    .head_sop           (head_sop),
-    .head_eop           (head_eop),
-    .head_drop          (head_drop),
-    .head_lead          (head_lead),
-    .eg_valid           (eg_valid),
-    .eg_ready           (eg_ready),
-    .eg_data            (eg_data),
-    .eg_dw_valid        (eg_dw_valid),
-    .eg_sop             (eg_sop),
-    .eg_eop             (eg_eop),
-    .eg_drop            (eg_drop),
-    .busy               (egress_busy)
+    .clk           (egress_clk),
+    .rst_n         (link_rst_n),
+    .scan_en       (scan_en),
+    .move_valid    (move_valid),
+    .move_data     (move_data),
+    .move_seq      (move_seq),
+    .move_index    (move_index),
+    .move_ready    (move_ready),
+    .mark_seq      (mark_seq),
+    .mark_index    (mark_index),
+    .mark_complete (mark_complete),
+    .mark_sop      (mark_sop),
+    .mark_eop      (mark_eop),
+    .mark_drop     (mark_drop),
+    .record_free   (record_free),
+    .eg_valid      (eg_valid),
+    .eg_ready      (eg_ready),
+    .eg_data       (eg_data),
+    .eg_dw_valid   (eg_dw_valid),
+    .eg_sop        (eg_sop),
+    .eg_eop        (eg_eop),
+    .eg_drop       (eg_drop),
+    .busy          (egress_busy)
   );
 
   // ==========================================================================

@@ -1,6 +1,6 @@
 // ============================================================================
 // tlpchk_extractor.sv
-// Window, decode, suffix scan, framing walk and gather
+// Beat front: input select, decode, walk and gather
 // ============================================================================
 
 module tlpchk_extractor import tlpchk_pkg::*; (
@@ -8,11 +8,24 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  // Flit load
-  input  logic                                load_valid,
-  input  logic [FLIT_DWS*32-1:0]              load_data,
-  input  logic [SEQ_BITS-1:0]                 load_seq,
-  output logic [1:0]                          window_free,
+  // Beat bus from ingress
+  input  logic                                beat_valid,
+  input  logic                                beat_index,
+  input  logic [BEAT_DWS*32-1:0]              beat_data,
+  input  logic                                beat_discard,
+  output logic                                direct,
+
+  // Hold-buffer read-back
+  input  logic                                waiting,
+  input  logic [1:0]                          read_valid,
+  input  logic [BEAT_DWS*32-1:0]              read_data,
+  output logic [1:0]                          read_room,
+  output logic                                release_flit,
+
+  // Flit records
+  input  logic                                record_free,
+  output logic                                load_valid,
+  output logic [SEQ_BITS-1:0]                 load_seq,
 
   // Lane records
   output logic [LANES-1:0]                    record_valid,
@@ -20,225 +33,432 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   output logic [LANES-1:0][2:0]               record_prefix,
   output logic [LANES-1:0][SEQ_BITS-1:0]      record_seq,
   output logic [LANES-1:0][5:0]               record_pos,
-  output logic [LANES-1:0][5:0]               record_end,
 
-  // Walk result
+  // Walk result of one beat
   output logic                                walk_valid,
   output logic [SEQ_BITS-1:0]                 walk_seq,
-  output logic [TLP_DWS-1:0]                  walk_sop,
-  output logic [TLP_DWS-1:0]                  walk_eop,
-  output logic [TLP_DWS-1:0]                  walk_lead,
-  output logic [5:0]                          walk_starts,
+  output logic                                walk_index,
+  output logic [BEAT_DWS-1:0]                 walk_sop,
+  output logic [BEAT_DWS-1:0]                 walk_eop,
+  output logic [3:0]                          walk_starts,
 
-  // Flit move to egress capture
+  // Beat move to egress capture
   output logic                                move_valid,
-  output logic [FLIT_DWS*32-1:0]              move_data,
+  output logic [BEAT_DWS*32-1:0]              move_data,
   output logic [SEQ_BITS-1:0]                 move_seq,
+  output logic                                move_index,
   input  logic                                move_ready,
 
   output logic                                busy
 );
 
+  localparam int GROUP_BITS  = 32;
+  localparam int BEAT_GROUPS = BEAT_DWS * 32 / GROUP_BITS;
+  localparam int SIDE_DEPTH  = 4;
+  localparam int SIDE_BITS   = SEQ_BITS + 1 + BEAT_DWS;
+
+  // Read registers
+  logic [1:0]                          read_held;
+  logic [1:0]                          read_held_next;
+  logic [BEAT_DWS*32-1:0]              read_beat [2];
+  logic [1:0]                          read_take;
+
+  // Input select
+  logic                                expect_index;
+  logic                                expect_index_next;
+  logic [1:0]                          read_next;
+  logic                                beat_eligible;
+  logic                                candidate_valid;
+  logic                                candidate_index;
+  logic [BEAT_DWS*32-1:0]              candidate_data;
+  logic                                enter;
+  logic                                enter_start;
+
+  // Flit tags
+  logic                                pending;
+  logic                                discard_front;
+  logic [SEQ_BITS-1:0]                 flit_seq;
+  logic [SEQ_BITS-1:0]                 next_seq;
+  logic [SEQ_BITS-1:0]                 start_seq;
+  logic [SEQ_BITS-1:0]                 enter_seq;
+  logic [SEQ_BITS:0]                   in_flight;
+  logic                                tag_free;
+
+  // Decode register
+  logic                                stage_valid;
+  logic                                stage_index;
+  logic [SEQ_BITS-1:0]                 stage_seq;
+  logic                                stage_free;
+  logic                                stage_pass;
+  logic [BEAT_DWS-1:0]                 stage_nop;
+  logic [BEAT_DWS-1:0]                 stage_header;
+  logic [BEAT_DWS-1:0][10:0]           stage_end;
+  logic [BEAT_DWS-1:0]                 stage_late;
+
+  // Walk
+  logic                                walk_in_valid;
+  logic                                walk_in_ready;
+  logic                                group_valid;
+  logic                                group_ready;
+  logic [2:0]                          group_count;
+  logic [3:0][4:0]                     group_start;
+  // Ends reach the sequencer in beat_eop, so the group ends stay open
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][4:0]                     group_end;
+  logic [3:0]                          group_ends_here;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                group_last;
+  logic [BEAT_DWS-1:0]                 beat_sop;
+  logic [BEAT_DWS-1:0]                 beat_eop;
+  logic                                walked_index;
+
+  // Side queue beside the walk, in stream order
+  logic [SIDE_DEPTH-1:0][SIDE_BITS-1:0] side;
+  logic [2:0]                          side_count;
+  logic [2:0]                          side_fill;
+  logic                                side_full;
+  logic                                side_pop;
+  logic [SEQ_BITS-1:0]                 head_seq;
+  logic                                head_index;
+  logic [BEAT_DWS-1:0]                 head_late;
+
+  // Gather
+  logic                                group_take;
+  logic                                gather_done;
+  logic                                next_flit_ready;
+  logic [1:0]                          lane_base;
+  logic [3:0]                          started;
+  logic                                result_clk;
+
   // Window
-  logic                                decode_valid;
-  logic [TLP_DWS*32-1:0]               decode_data;
-  logic [SEQ_BITS-1:0]                 decode_seq;
-  logic                                decode_take;
-  logic                                front_open;
-  logic                                next_valid;
-  logic [(TLP_DWS+LOOK_DWS)*32-1:0]    view;
-  logic [TLP_DWS+LOOK_DWS-1:0]         view_header;
-  logic [SEQ_BITS-1:0]                 front_seq;
-  logic                                front_gathered;
+  logic                                window_room;
+  logic [VIEW_DWS*32-1:0]              view;
+  logic [VIEW_DWS-1:0]                 view_header;
+  logic [2:0]                          ungathered;
+  logic                                move_fire;
   logic                                window_busy;
 
-  // Decode
-  logic                                decoded_valid;
-  logic                                decoded_take;
-  logic [SEQ_BITS-1:0]                 decoded_seq;
-  logic [TLP_DWS-1:0]                  decoded_nop;
-  logic [TLP_DWS-1:0]                  decoded_header;
-  logic [TLP_DWS-1:0][10:0]            decoded_end;
-  logic [TLP_DWS-1:0]                  decoded_past;
-  logic [TLP_DWS-1:0]                  decoded_late;
-  logic [5:0]                          decoded_tail;
-  logic                                decode_busy;
+  // ==========================================================================
+  // Read registers
+  // ==========================================================================
 
-  // Walk tables
-  logic                                table_valid;
-  logic                                table_free;
-  logic [SEQ_BITS-1:0]                 table_seq;
-  logic [5:0]                          table_tail;
-  logic [TLP_DWS-1:0][15:0]            table_next;
-  logic [TLP_DWS-1:0][5:0]             table_start;
-  logic [TLP_DWS-1:0]                  table_late;
-  logic [TLP_DWS-1:0]                  table_open;
-  logic [TLP_DWS-1:0][10:0]            table_count;
-  logic [TLP_DWS-1:0]                  table_through;
-  logic [TLP_DWS-1:0]                  table_exact;
-  logic [TLP_DWS-1:0]                  table_done;
-  logic [TLP_DWS-1:0][5:0]             table_jump;
-  logic                                scan_busy;
+  // Each set has its own register, so a beat read ahead of the head waits
+  // for its turn. The room flag promises a free register for read data that
+  // arrives in a later cycle, because no other read of the set is in flight.
+  for (genvar set = 0; set < 2; set++) begin : g_read
+    logic                   read_clk;
+    logic [BEAT_DWS*32-1:0] data;
 
-  // Groups
-  logic                                group_valid;
-  logic                                group_last;
-  logic [LANES-1:0]                    group_slot_valid;
-  logic [LANES-1:0][5:0]               group_start;
-  logic [LANES-1:0][5:0]               group_end;
-  logic [LANES-1:0]                    group_late;
-  logic                                group_take;
-  logic                                walk_busy;
+    tlpchk_clock_gate u_entry_gate_read (
+      .clk         (clk),
+      .enable      (read_valid[set]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      data <= read_data;
+    end
+
+    assign read_beat[set]      = data;
+
+    assign read_held_next[set] = read_valid[set] || (read_held[set] && !read_take[set]);
+    assign read_room[set]      = (!read_held[set] || read_take[set]) && !read_valid[set];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held <= '0;
+    end else begin
+      read_held <= read_held_next;
+    end
+  end
+
+  // ==========================================================================
+  // Input select
+  // ==========================================================================
+
+  // Beats enter in stream order, which alternates beat 0 and beat 1. The
+  // ingress beat is taken directly only when no earlier beat waits, is being
+  // read or lies in a read register.
+  assign read_next[0]    = read_held[0] && !expect_index;
+  assign read_next[1]    = read_held[1] && expect_index;
+  assign beat_eligible   = beat_valid && !waiting && !(|read_valid) && !(|read_held);
+  assign candidate_valid = (|read_next) || beat_eligible;
+  assign candidate_index = (|read_next) ? read_next[1] : beat_index;
+
+  // The newest beat 0 can be discarded only while it sits in the decode
+  // register, having entered directly, and before any later ingress beat
+  assign discard_front = beat_discard && pending;
+  assign tag_free      = (in_flight != (SEQ_BITS+1)'(FLITS)) || discard_front;
+
+  // A beat 0 leaves the decode register only together with the entry of its
+  // beat 1, so a discarded beat 0 never reaches the walk
+  assign walk_in_valid = stage_valid && !side_full &&
+                         (stage_index || (candidate_valid && candidate_index && window_room));
+  assign stage_pass    = walk_in_valid && walk_in_ready;
+  assign stage_free    = !stage_valid || stage_pass || discard_front;
+
+  assign enter       = candidate_valid && window_room && stage_free && (candidate_index || tag_free);
+  assign enter_start = enter && !candidate_index;
+  assign read_take   = {2{enter}} & read_next;
+  assign direct      = enter && !(|read_next);
+
+  assign expect_index_next = enter ? !candidate_index : (expect_index && !discard_front);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_index <= 1'b0;
+      pending      <= 1'b0;
+    end else begin
+      expect_index <= expect_index_next;
+      if (beat_valid) begin
+        pending <= direct && !beat_index;
+      end
+    end
+  end
+
+  // The data select follows registered copies, one for each 32-bit group
+  for (genvar group = 0; group < BEAT_GROUPS; group++) begin : g_select
+    localparam int LOW = group * GROUP_BITS;
+
+    logic [1:0] select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select[0] <= read_held_next[0] && !expect_index_next;
+      select[1] <= read_held_next[1] && expect_index_next;
+    end
+
+    assign candidate_data[LOW +: GROUP_BITS] =
+      ({GROUP_BITS{select[0]}} & read_beat[0][LOW +: GROUP_BITS]) |
+      ({GROUP_BITS{select[1]}} & read_beat[1][LOW +: GROUP_BITS]) |
+      ({GROUP_BITS{!(|select)}} & beat_data[LOW +: GROUP_BITS]);
+  end
+
+  // ==========================================================================
+  // Flit tags and record clear
+  // ==========================================================================
+
+  // A discarded beat 0 hands its tag to the next flit. A tag is given out
+  // only while fewer than FLITS flits are between the front and the egress
+  // output register.
+  assign start_seq = discard_front ? flit_seq : next_seq;
+  assign enter_seq = candidate_index ? flit_seq : start_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_seq   <= '0;
+      next_seq   <= '0;
+      in_flight  <= '0;
+      load_valid <= 1'b0;
+    end else begin
+      if (enter_start) begin
+        flit_seq <= start_seq;
+        next_seq <= start_seq + SEQ_BITS'(1);
+      end else if (discard_front) begin
+        next_seq <= flit_seq;
+      end
+      in_flight  <= in_flight + (SEQ_BITS+1)'(enter_start) - (SEQ_BITS+1)'(discard_front) -
+                    (SEQ_BITS+1)'(record_free);
+      load_valid <= enter_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enter_start) begin
+      load_seq <= start_seq;
+    end
+  end
+
+  // ==========================================================================
+  // Decode, one cycle after the beat is registered
+  // ==========================================================================
+
+  tlpchk_decode u_decode (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (enter),
+    .beat_index (candidate_index),
+    .beat_data  (candidate_data),
+    .out_nop    (stage_nop),
+    .out_header (stage_header),
+    .out_end    (stage_end),
+    .out_late   (stage_late)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= enter || (stage_valid && !stage_pass && !discard_front);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      stage_index <= candidate_index;
+      stage_seq   <= enter_seq;
+    end
+  end
 
   // ==========================================================================
   // Window
   // ==========================================================================
 
   tlpchk_window u_window (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .load_valid     (load_valid),
-    .load_data      (load_data),
-    .load_seq       (load_seq),
-    .window_free    (window_free),
-    .decode_valid   (decode_valid),
-    .decode_data    (decode_data),
-    .decode_seq     (decode_seq),
-    .decode_take    (decode_take),
-    .front_open     (front_open),
-    .next_valid     (next_valid),
-    .view           (view),
-    .view_header    (view_header),
-    .front_seq      (front_seq),
-    .front_gathered (front_gathered),
-    .move_valid     (move_valid),
-    .move_data      (move_data),
-    .move_seq       (move_seq),
-    .move_ready     (move_ready),
-    .busy           (window_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .load_valid   (enter),
+    .load_data    (candidate_data),
+    .load_seq     (enter_seq),
+    .load_index   (candidate_index),
+    .discard      (discard_front),
+    .room         (window_room),
+    .view_index   (head_index),
+    .gather_done  (gather_done),
+    .view         (view),
+    .view_header  (view_header),
+    .ungathered   (ungathered),
+    .move_valid   (move_valid),
+    .move_data    (move_data),
+    .move_seq     (move_seq),
+    .move_index   (move_index),
+    .move_ready   (move_ready),
+    .busy         (window_busy)
   );
 
-  // ==========================================================================
-  // Decode, cycle 3
-  // ==========================================================================
+  assign move_fire = move_valid && move_ready;
 
-  tlpchk_decode u_decode (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .flit_valid (decode_valid),
-    .flit_data  (decode_data),
-    .flit_seq   (decode_seq),
-    .flit_take  (decode_take),
-    .out_valid  (decoded_valid),
-    .out_take   (decoded_take),
-    .out_seq    (decoded_seq),
-    .out_nop    (decoded_nop),
-    .out_header (decoded_header),
-    .out_end    (decoded_end),
-    .out_past   (decoded_past),
-    .out_late   (decoded_late),
-    .out_tail   (decoded_tail),
-    .busy       (decode_busy)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_flit <= 1'b0;
+    end else begin
+      release_flit <= move_fire && move_index;
+    end
+  end
 
   // ==========================================================================
-  // Suffix scan, cycles 4 and 5
-  // ==========================================================================
-
-  tlpchk_scan u_scan (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .in_valid      (decoded_valid),
-    .in_seq        (decoded_seq),
-    .in_nop        (decoded_nop),
-    .in_header     (decoded_header),
-    .in_end        (decoded_end),
-    .in_past       (decoded_past),
-    .in_late       (decoded_late),
-    .in_tail       (decoded_tail),
-    .in_take       (decoded_take),
-    .table_valid   (table_valid),
-    .table_free    (table_free),
-    .table_seq     (table_seq),
-    .table_tail    (table_tail),
-    .table_next    (table_next),
-    .table_start   (table_start),
-    .table_late    (table_late),
-    .table_open    (table_open),
-    .table_count   (table_count),
-    .table_through (table_through),
-    .table_exact   (table_exact),
-    .table_done    (table_done),
-    .table_jump    (table_jump),
-    .busy          (scan_busy)
-  );
-
-  // ==========================================================================
-  // Walk, cycle 6
+  // Walk, tables and groups
   // ==========================================================================
 
   tlpchk_walk u_walk (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .table_valid       (table_valid),
-    .table_free        (table_free),
-    .table_seq         (table_seq),
-    .table_tail        (table_tail),
-    .table_next        (table_next),
-    .table_start       (table_start),
-    .table_late        (table_late),
-    .table_open        (table_open),
-    .table_count       (table_count),
-    .table_through     (table_through),
-    .table_exact       (table_exact),
-    .table_done        (table_done),
-    .table_jump        (table_jump),
-    .group_valid       (group_valid),
-    .group_last        (group_last),
-    .group_slot_valid  (group_slot_valid),
-    .group_start       (group_start),
-    .group_end         (group_end),
-    .group_late        (group_late),
-    .group_take        (group_take),
-    .walk_valid        (walk_valid),
-    .walk_seq          (walk_seq),
-    .walk_sop          (walk_sop),
-    .walk_eop          (walk_eop),
-    .walk_lead         (walk_lead),
-    .walk_starts       (walk_starts),
-    .busy              (walk_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_valid        (walk_in_valid),
+    .in_ready        (walk_in_ready),
+    .in_beat         (stage_index),
+    .in_nop          (stage_nop),
+    .in_header       (stage_header),
+    .in_end          (stage_end),
+    .group_valid     (group_valid),
+    .group_ready     (group_ready),
+    .group_count     (group_count),
+    .group_start     (group_start),
+    .group_end       (group_end),
+    .group_ends_here (group_ends_here),
+    .group_last      (group_last),
+    .beat_sop        (beat_sop),
+    .beat_eop        (beat_eop),
+    .beat_index      (walked_index)
   );
 
+  // Tag, index and late flags of each beat in the walk, head in entry 0
+  assign side_full  = (side_count == 3'(SIDE_DEPTH));
+  assign side_pop   = gather_done;
+  assign head_seq   = side[0][SIDE_BITS-1 -: SEQ_BITS];
+  assign head_index = side[0][BEAT_DWS];
+  assign head_late  = side[0][BEAT_DWS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_count <= '0;
+    end else begin
+      side_count <= side_count + 3'(stage_pass) - 3'(side_pop);
+    end
+  end
+
+  assign side_fill = side_count - 3'(side_pop);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < SIDE_DEPTH; entry++) begin
+      if (stage_pass && (side_fill == 3'(entry))) begin
+        side[entry] <= {stage_seq, stage_index, stage_late};
+      end else if (side_pop) begin
+        side[entry] <= (entry + 1 < SIDE_DEPTH) ? side[(entry + 1) % SIDE_DEPTH] : side[entry];
+      end
+    end
+  end
+
   // ==========================================================================
-  // Gather, cycle 7
+  // Gather, lane records registered by the lanes
   // ==========================================================================
+
+  // A late beat 1 start needs the next flit's first eight DWs. It waits until
+  // that beat 0 is in the window and can no longer be discarded, which holds
+  // once its beat 1 has entered the front or has been taken by ingress.
+  assign next_flit_ready = (ungathered > 3'd2) || ((ungathered == 3'd2) && !pending);
+  assign group_ready     = !(group_last && (|(beat_sop & head_late)) && !next_flit_ready);
+  assign group_take      = group_valid && group_ready;
+  assign gather_done     = group_take && group_last;
 
   tlpchk_gather u_gather (
-    .group_valid       (group_valid),
-    .group_last        (group_last),
-    .group_slot_valid  (group_slot_valid),
-    .group_start       (group_start),
-    .group_end         (group_end),
-    .group_late        (group_late),
-    .group_take        (group_take),
-    .front_open        (front_open),
-    .next_valid        (next_valid),
-    .view              (view),
-    .view_header       (view_header),
-    .front_seq         (front_seq),
-    .front_gathered    (front_gathered),
-    .record_valid      (record_valid),
-    .record_dws        (record_dws),
-    .record_prefix     (record_prefix),
-    .record_seq        (record_seq),
-    .record_pos        (record_pos),
-    .record_end        (record_end)
+    .group_take    (group_take),
+    .group_count   (group_count),
+    .group_start   (group_start),
+    .lane_base     (lane_base),
+    .group_seq     (head_seq),
+    .group_index   (head_index),
+    .view          (view),
+    .view_header   (view_header),
+    .record_valid  (record_valid),
+    .record_dws    (record_dws),
+    .record_prefix (record_prefix),
+    .record_seq    (record_seq),
+    .record_pos    (record_pos)
   );
 
-  assign busy = window_busy || decode_busy || scan_busy || walk_busy;
+  // Beat 1 groups start at the lane after the last start of beat 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_base <= '0;
+      started   <= '0;
+    end else if (group_take) begin
+      lane_base <= (group_last && walked_index) ? 2'd0 : lane_base + group_count[1:0];
+      started   <= group_last ? 4'd0 : started + 4'(group_count);
+    end
+  end
+
+  // ==========================================================================
+  // Walk result to the sequencer
+  // ==========================================================================
+
+  tlpchk_clock_gate u_entry_gate_result (
+    .clk         (clk),
+    .enable      (gather_done),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    walk_seq    <= head_seq;
+    walk_index  <= walked_index;
+    walk_sop    <= beat_sop;
+    walk_eop    <= beat_eop;
+    walk_starts <= started + 4'(group_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_valid <= 1'b0;
+    end else begin
+      walk_valid <= gather_done;
+    end
+  end
+
+  // The flit count needs the front clock until every flit has left egress
+  assign busy = stage_valid || (|read_held) || window_busy || walk_valid || load_valid ||
+                release_flit || (in_flight != '0);
 
 endmodule

@@ -13,7 +13,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
   input  logic [2:0]                record_prefix,
   input  logic [SEQ_BITS-1:0]       record_seq,
   input  logic [5:0]                record_pos,
-  input  logic [5:0]                record_end,
 
   // Configuration
   input  logic [4:0]                rule_enable,
@@ -24,7 +23,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
   output logic                      verdict_valid,
   output logic [SEQ_BITS-1:0]       verdict_seq,
   output logic [5:0]                verdict_pos,
-  output logic [5:0]                verdict_end,
   output logic                      verdict_drop,
   output logic [4:0]                verdict_code,
   output logic [2:0]                verdict_prefix,
@@ -44,7 +42,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
   logic [2:0]                input_prefix;
   logic [SEQ_BITS-1:0]       input_seq;
   logic [5:0]                input_pos;
-  logic [5:0]                input_end;
 
   // Stage 1 fields
   logic [3:0]                header_offset;
@@ -77,7 +74,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
   logic                      stage_valid;
   logic [SEQ_BITS-1:0]       stage_seq;
   logic [5:0]                stage_pos;
-  logic [5:0]                stage_end;
   logic [2:0]                stage_prefix;
   logic [127:0]              stage_header;
   logic [4:0]                stage_fails;
@@ -106,7 +102,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
     input_prefix <= record_prefix;
     input_seq    <= record_seq;
     input_pos    <= record_pos;
-    input_end    <= record_end;
   end
 
   // ==========================================================================
@@ -206,7 +201,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
   always_ff @(posedge clk) begin
     stage_seq    <= input_seq;
     stage_pos    <= input_pos;
-    stage_end    <= input_end;
     stage_prefix <= input_prefix;
     stage_header <= {logged_dw3, header_dw[2], header_dw[1], header_dw[0]};
     stage_fails  <= fails;
@@ -237,7 +231,6 @@ module tlpchk_lane import tlpchk_pkg::*; (
   always_ff @(posedge clk) begin
     verdict_seq    <= stage_seq;
     verdict_pos    <= stage_pos;
-    verdict_end    <= stage_end;
     verdict_drop   <= (code != 5'd0);
     verdict_code   <= code;
     verdict_prefix <= stage_prefix;

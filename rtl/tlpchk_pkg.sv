@@ -25,7 +25,7 @@ package tlpchk_pkg;
 
   // Front and egress entries
   localparam int WINDOW_BEATS  = 5;
-  localparam int CAPTURE_BEATS = 6;
+  localparam int CAPTURE_BEATS = 7;
 
   // Hold buffer
   localparam int HOLD_FLITS    = 64;

@@ -1,6 +1,6 @@
 // ============================================================================
 // tlpchk_window.sv
-// Four flit entries ahead of the extractor
+// Five beat entries, gather view and move to egress
 // ============================================================================
 
 module tlpchk_window import tlpchk_pkg::*; (
@@ -8,213 +8,202 @@ module tlpchk_window import tlpchk_pkg::*; (
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  // Flit load
+  // Beat load
   input  logic                                load_valid,
-  input  logic [FLIT_DWS*32-1:0]              load_data,
+  input  logic [BEAT_DWS*32-1:0]              load_data,
   input  logic [SEQ_BITS-1:0]                 load_seq,
-  output logic [1:0]                          window_free,
+  input  logic                                load_index,
+  input  logic                                discard,
+  output logic                                room,
 
-  // Decode port, the oldest flit not yet decoded
-  output logic                                decode_valid,
-  output logic [TLP_DWS*32-1:0]               decode_data,
-  output logic [SEQ_BITS-1:0]                 decode_seq,
-  input  logic                                decode_take,
+  // Gather view of the oldest beat not yet gathered
+  input  logic                                view_index,
+  input  logic                                gather_done,
+  output logic [VIEW_DWS*32-1:0]              view,
+  output logic [VIEW_DWS-1:0]                 view_header,
+  output logic [2:0]                          ungathered,
 
-  // Gather port, the front flit and the start of the next one
-  output logic                                front_open,
-  output logic                                next_valid,
-  output logic [(TLP_DWS+LOOK_DWS)*32-1:0]    view,
-  output logic [TLP_DWS+LOOK_DWS-1:0]         view_header,
-  output logic [SEQ_BITS-1:0]                 front_seq,
-  input  logic                                front_gathered,
-
-  // Flit move to egress capture
+  // Move to egress capture
   output logic                                move_valid,
-  output logic [FLIT_DWS*32-1:0]              move_data,
+  output logic [BEAT_DWS*32-1:0]              move_data,
   output logic [SEQ_BITS-1:0]                 move_seq,
+  output logic                                move_index,
   input  logic                                move_ready,
 
   output logic                                busy
 );
 
-  localparam int INDEX_BITS    = $clog2(WINDOW_FLITS);
-  localparam int COUNT_BITS    = INDEX_BITS + 1;
-  localparam int GROUP_BITS    = 32;
-  localparam int FRONT_GROUPS  = FLIT_DWS * 32 / GROUP_BITS;
-  localparam int DECODE_GROUPS = (TLP_DWS * 32 + GROUP_BITS - 1) / GROUP_BITS;
-  localparam int NEXT_GROUPS   = LOOK_DWS * 32 / GROUP_BITS;
+  localparam int ENTRIES     = WINDOW_BEATS;
+  localparam int GROUP_BITS  = 32;
+  localparam int BEAT_GROUPS = BEAT_DWS * 32 / GROUP_BITS;
+  localparam int NEXT_GROUPS = LOOK_DWS * 32 / GROUP_BITS;
 
-  // The entries form a ring in flit order. A flit is written once, at the
-  // tail, and the decode, gather and move ports select their entry from the
-  // pointers, so the data never shifts between entries.
-  logic [FLIT_DWS*32-1:0]        entry_data [WINDOW_FLITS];
-  logic [SEQ_BITS-1:0]           entry_seq  [WINDOW_FLITS];
-  logic [TLP_DWS-1:0]            entry_header [WINDOW_FLITS];
-  logic [TLP_DWS-1:0]            load_header;
+  logic [BEAT_DWS*32-1:0]      entry_data   [ENTRIES];
+  logic [BEAT_DWS-1:0]         entry_header [ENTRIES];
+  logic [SEQ_BITS-1:0]         entry_seq    [ENTRIES];
+  logic                        entry_index  [ENTRIES];
+  logic [BEAT_DWS-1:0]         load_header;
 
   // Ring state
-  logic [COUNT_BITS-1:0]         count;
-  logic [COUNT_BITS-1:0]         decoded;
-  logic                          front_done;
+  logic [2:0]                  held;
+  logic [2:0]                  held_next;
+  logic [2:0]                  ungathered_next;
+  logic                        move_fire;
 
-  // Pointers as one-hot rings
-  logic [WINDOW_FLITS-1:0]       head;
-  logic [WINDOW_FLITS-1:0]       tail;
-  logic [WINDOW_FLITS-1:0]       decode_index;
-  logic [WINDOW_FLITS-1:0]       head_next;
-  logic [WINDOW_FLITS-1:0]       decode_index_next;
-  logic [COUNT_BITS-1:0]         count_next;
-  logic [WINDOW_FLITS-1:0]       next_select_next;
+  // One-hot pointers
+  logic [ENTRIES-1:0]          head;
+  logic [ENTRIES-1:0]          gather;
+  logic [ENTRIES-1:0]          tail;
+  logic [ENTRIES-1:0]          head_next;
+  logic [ENTRIES-1:0]          gather_next;
+  logic [ENTRIES-1:0]          next_after_gather;
+  logic [ENTRIES-1:0]          tail_back;
+  logic [ENTRIES-1:0]          load_entry;
 
-  logic                          front_valid;
-  logic                          front_leave;
-  logic [COUNT_BITS-1:0]         free;
-
-  logic [FLIT_DWS*32-1:0]        front_data;
-  logic [LOOK_DWS*32-1:0]        next_data;
-  logic [TLP_DWS-1:0]            front_header;
-  logic [LOOK_DWS-1:0]           next_header;
+  logic [BEAT_DWS*32-1:0]      gather_data;
+  logic [BEAT_DWS-1:0]         gather_header;
+  logic [LOOK_DWS*32-1:0]      next_data;
+  logic [LOOK_DWS-1:0]         next_header;
 
   // ==========================================================================
-  // Entry moves
+  // Ring
   // ==========================================================================
 
-  assign front_valid = (count != '0);
-  assign move_valid  = front_valid && (front_done || front_gathered);
-  assign front_leave = move_valid && move_ready;
+  assign move_valid = (held != ungathered) || gather_done;
+  assign move_fire  = move_valid && move_ready;
 
-  // The front entry counts as free for a load in the cycle that it leaves.
-  // Only one load is taken a cycle, so the count saturates at 3.
-  assign free        = COUNT_BITS'(WINDOW_FLITS) - count + COUNT_BITS'(front_leave);
-  assign window_free = (free > COUNT_BITS'(3)) ? 2'd3 : free[1:0];
+  // An entry whose beat moves or is discarded this cycle takes a load in the
+  // same cycle
+  assign room = (held != 3'(ENTRIES)) || move_fire || discard;
 
-  assign head_next         = front_leave ? {head[WINDOW_FLITS-2:0], head[WINDOW_FLITS-1]} : head;
-  assign decode_index_next = decode_take ? {decode_index[WINDOW_FLITS-2:0], decode_index[WINDOW_FLITS-1]} : decode_index;
-  assign count_next        = count + COUNT_BITS'(load_valid) - COUNT_BITS'(front_leave);
-  assign next_select_next  = {head_next[WINDOW_FLITS-2:0], head_next[WINDOW_FLITS-1]} & {WINDOW_FLITS{count_next > COUNT_BITS'(1)}};
+  assign held_next       = held + 3'(load_valid) - 3'(discard) - 3'(move_fire);
+  assign ungathered_next = ungathered + 3'(load_valid) - 3'(discard) - 3'(gather_done);
+
+  // The discarded beat 0 is always the newest entry, and a new beat 0 loaded
+  // in the same cycle takes its place
+  assign tail_back   = {tail[0], tail[ENTRIES-1:1]};
+  assign load_entry  = discard ? tail_back : tail;
+  assign head_next   = move_fire ? {head[ENTRIES-2:0], head[ENTRIES-1]} : head;
+  assign gather_next = gather_done ? {gather[ENTRIES-2:0], gather[ENTRIES-1]} : gather;
+
+  assign next_after_gather = {gather_next[ENTRIES-2:0], gather_next[ENTRIES-1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head         <= WINDOW_FLITS'(1);
-      tail         <= WINDOW_FLITS'(1);
-      decode_index <= WINDOW_FLITS'(1);
-      count        <= '0;
-      decoded      <= '0;
-      front_done   <= 1'b0;
+      held       <= '0;
+      ungathered <= '0;
+      head       <= ENTRIES'(1);
+      gather     <= ENTRIES'(1);
+      tail       <= ENTRIES'(1);
     end else begin
-      head         <= head_next;
-      decode_index <= decode_index_next;
-      count        <= count_next;
-      decoded      <= decoded + COUNT_BITS'(decode_take) - COUNT_BITS'(front_leave);
+      held       <= held_next;
+      ungathered <= ungathered_next;
+      head       <= head_next;
+      gather     <= gather_next;
       if (load_valid) begin
-        tail <= {tail[WINDOW_FLITS-2:0], tail[WINDOW_FLITS-1]};
-      end
-      if (front_leave) begin
-        front_done <= 1'b0;
-      end else if (front_gathered) begin
-        front_done <= 1'b1;
+        tail <= {load_entry[ENTRIES-2:0], load_entry[ENTRIES-1]};
+      end else if (discard) begin
+        tail <= tail_back;
       end
     end
   end
 
-  // A DW is a header DW when it is neither a NOP nor a prefix. The flag is
-  // kept with the entry, so the gather's prefix count needs no type compare.
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // The header flag marks a DW that is neither a NOP nor a prefix, so the
+  // gather's prefix count needs no type compare
   always_comb begin
-    for (int dw = 0; dw < TLP_DWS; dw++) begin
+    for (int slot = 0; slot < BEAT_DWS; slot++) begin
       logic [7:0] kind;
-      kind             = load_data[32*dw +: 8];
-      load_header[dw] = (kind != 8'h00) && (kind[7:5] != 3'b100);
+      kind              = load_data[32*slot +: 8];
+      load_header[slot] = (kind != 8'h00) && (kind[7:5] != 3'b100);
     end
   end
 
-  // Each entry is clocked through its own gate on its load, so its flops
-  // need no load multiplexer
-  for (genvar entry = 0; entry < WINDOW_FLITS; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                   entry_clk;
-    logic [FLIT_DWS*32-1:0] data;
+    logic [BEAT_DWS*32-1:0] data;
+    logic [BEAT_DWS-1:0]    header;
     logic [SEQ_BITS-1:0]    seq;
-    logic [TLP_DWS-1:0]     header;
+    logic                   index;
 
     tlpchk_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (load_valid && tail[entry]),
+      .enable      (load_valid && load_entry[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       data   <= load_data;
-      seq    <= load_seq;
       header <= load_header;
+      seq    <= load_seq;
+      index  <= load_index;
     end
 
     assign entry_data[entry]   = data;
-    assign entry_seq[entry]    = seq;
     assign entry_header[entry] = header;
+    assign entry_seq[entry]    = seq;
+    assign entry_index[entry]  = index;
   end
 
   // ==========================================================================
   // Entry selects
   // ==========================================================================
 
-  // Every group of 32 data bits reads its own copy of the one-hot select,
+  // Every group of 32 data bits reads its own copies of the one-hot selects,
   // which bounds the fanout of each select flop. The copies are kept apart
-  // with keep, because synthesis merges equal flops otherwise.
-  //
-  // The copies have no reset, so that the reset port does not reach their
-  // spread-out input nets. They follow pointers that are cleared in the
-  // first reset cycle.
-  for (genvar group = 0; group < FRONT_GROUPS; group++) begin : g_front
+  // with keep, because synthesis merges equal flops otherwise. They have no
+  // reset and follow pointers that are cleared in the first reset cycle.
+  for (genvar group = 0; group < BEAT_GROUPS; group++) begin : g_beat
     localparam int LOW = group * GROUP_BITS;
 
-    logic [WINDOW_FLITS-1:0] select;
-    logic [GROUP_BITS-1:0]   part;
+    logic [ENTRIES-1:0]    move_select;
+    logic [ENTRIES-1:0]    gather_select;
+    logic [GROUP_BITS-1:0] move_part;
+    logic [GROUP_BITS-1:0] gather_part;
+    logic                  gather_flag;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select <= head_next;
+      move_select   <= head_next;
+      gather_select <= gather_next;
     end
 
     always_comb begin
-      part = '0;
-      for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
-        part = part | ({GROUP_BITS{select[entry]}} & entry_data[entry][LOW +: GROUP_BITS]);
+      move_part   = '0;
+      gather_part = '0;
+      gather_flag = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        move_part   = move_part | ({GROUP_BITS{move_select[entry]}} & entry_data[entry][LOW +: GROUP_BITS]);
+        gather_part = gather_part | ({GROUP_BITS{gather_select[entry]}} & entry_data[entry][LOW +: GROUP_BITS]);
+        gather_flag = gather_flag | (gather_select[entry] && entry_header[entry][group]);
       end
     end
 
-    assign front_data[LOW +: GROUP_BITS] = part;
-
-    if (group < TLP_DWS) begin : g_flag
-      logic flag;
-
-      always_comb begin
-        flag = 1'b0;
-        for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
-          flag = flag | (select[entry] && entry_header[entry][group]);
-        end
-      end
-
-      assign front_header[group] = flag;
-    end
+    assign move_data[LOW +: GROUP_BITS]   = move_part;
+    assign gather_data[LOW +: GROUP_BITS] = gather_part;
+    assign gather_header[group]           = gather_flag;
   end
 
-  // The next flit reads as zero until it is loaded
   for (genvar group = 0; group < NEXT_GROUPS; group++) begin : g_next
     localparam int LOW = group * GROUP_BITS;
 
-    logic [WINDOW_FLITS-1:0] select;
-    logic [GROUP_BITS-1:0]   part;
-    logic                    flag;
+    logic [ENTRIES-1:0]    select;
+    logic [GROUP_BITS-1:0] part;
+    logic                  flag;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select <= next_select_next;
+      select <= next_after_gather;
     end
 
     always_comb begin
       part = '0;
       flag = 1'b0;
-      for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         part = part | ({GROUP_BITS{select[entry]}} & entry_data[entry][LOW +: GROUP_BITS]);
         flag = flag | (select[entry] && entry_header[entry][group]);
       end
@@ -224,52 +213,32 @@ module tlpchk_window import tlpchk_pkg::*; (
     assign next_header[group]           = flag;
   end
 
-  for (genvar group = 0; group < DECODE_GROUPS; group++) begin : g_decode
-    localparam int LOW   = group * GROUP_BITS;
-    localparam int WIDTH = (TLP_DWS * 32 - LOW < GROUP_BITS) ? TLP_DWS * 32 - LOW : GROUP_BITS;
-
-    logic [WINDOW_FLITS-1:0] select;
-    logic [WIDTH-1:0]        part;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      select <= decode_index_next;
-    end
-
-    always_comb begin
-      part = '0;
-      for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
-        part = part | ({WIDTH{select[entry]}} & entry_data[entry][LOW +: WIDTH]);
-      end
-    end
-
-    assign decode_data[LOW +: WIDTH] = part;
-  end
-
-  // Sequence tags
+  // Tag and index of the head beat
   always_comb begin
-    front_seq  = '0;
-    decode_seq = '0;
-    for (int entry = 0; entry < WINDOW_FLITS; entry++) begin
-      front_seq  = front_seq | ({SEQ_BITS{head[entry]}} & entry_seq[entry]);
-      decode_seq = decode_seq | ({SEQ_BITS{decode_index[entry]}} & entry_seq[entry]);
+    move_seq   = '0;
+    move_index = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      move_seq   = move_seq | ({SEQ_BITS{head[entry]}} & entry_seq[entry]);
+      move_index = move_index | (head[entry] && entry_index[entry]);
     end
   end
 
   // ==========================================================================
-  // Ports
+  // Gather view
   // ==========================================================================
 
-  assign decode_valid = (decoded < count);
+  // Beat 0 is followed by slots 0 to 7 of its beat 1 at view DWs 32 to 39.
+  // Beat 1 ends at slot 26, and slots 0 to 7 of the next flit's beat 0 follow
+  // at view DWs 27 to 34, so the link-layer slots never enter a record.
+  always_comb begin
+    view        = {next_data, gather_data};
+    view_header = {next_header, gather_header};
+    if (view_index) begin
+      view[BEAT1_DWS*32 +: LOOK_DWS*32]  = next_data;
+      view_header[BEAT1_DWS +: LOOK_DWS] = next_header;
+    end
+  end
 
-  assign front_open = front_valid && !front_done;
-  assign next_valid = (count > COUNT_BITS'(1));
-  assign view        = {next_data, front_data[TLP_DWS*32-1:0]};
-  assign view_header = {next_header, front_header};
-
-  assign move_data = front_data;
-  assign move_seq  = front_seq;
-
-  assign busy = front_valid;
+  assign busy = (held != '0);
 
 endmodule
