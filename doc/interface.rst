@@ -283,7 +283,7 @@ with ``P`` of 4 or less these are the DWs from its start to the end of its OHC,
 and for a larger ``P`` the first eight DWs of its record. When they run into the
 next flit, the flit is held until that flit arrives.
 
-Each beat leaves 11 cycles after it was presented when each beat of its flit
+Each beat leaves 12 cycles after it was presented when each beat of its flit
 carries at most ``LANES`` starts, its neighbours arrive back to back, no earlier
 beat is still held and ``eg_ready`` is high. Each further group of ``LANES``
 starts in a beat of the flit adds one cycle, and so does each further group of

@@ -603,7 +603,7 @@ walk               per-beat tables and framing walk, groups of starts
 gather             one header record for each start of a group
 check lanes        ``LANES`` = 4 lanes, two stages each, unchanged rules
 sequencer          flit records of starts, ends, verdicts at starts
-egress             six beat capture entries, marks, output register
+egress             seven beat capture entries, marks, output register
 =================  ==========================================================
 
 Every bus between units is one beat wide (1,024 bits with its tag) or
@@ -749,7 +749,7 @@ and the record is walked when beat 1 is. Each verdict sets the drop bit at its
 start. A flit is complete when it is walked and its verdict count equals its
 start count.
 
-Egress holds six beat capture entries, each loaded through a local gate from
+Egress holds seven beat capture entries, each loaded through a local gate from
 the move bus. A mark pointer of its own forms the marks of each captured beat
 once its flit is complete (start and end bits of the beat's half of the
 record, and the drop marks by a segmented scan over the beat's 32 slots, in
@@ -770,25 +770,28 @@ Cycle  Beat 0 of the flit (beat 1 follows one cycle later)
 0      presented, registered
 1      written to set 0, decoded, loaded into a window entry
 2      walk tables
-3      walk, group registered (beat 1 was taken at the end of cycle 1)
-4      gather into the lane input registers, lane-gate enables from the
+3      walk loop, start and end bits of the whole beat (beat 1 was taken at
+       the end of cycle 1)
+4      group of up to four starts registered
+5      gather into the lane input registers, lane-gate enables from the
        registered group, beat moved to a capture entry
-5, 6   lane stages, verdicts registered at the end of cycle 6
-7      verdicts of beat 0 into the flit record
-8      verdicts of beat 1 into the flit record, the flit complete
-9      mark stage
-10     output register loaded
-11     beat 0 on egress (beat 1 in cycle 12)
+6, 7   lane stages, verdicts registered at the end of cycle 7
+8      verdicts of beat 0 into the flit record
+9      verdicts of beat 1 into the flit record, the flit complete
+10     marks of beat 0 formed and stored with its capture entry
+11     output register loaded
+12     beat 0 on egress (beat 1 in cycle 13)
 =====  ========================================================================
 
-Each beat therefore leaves 11 cycles after it was presented, against the limit
+Each beat therefore leaves 12 cycles after it was presented, against the limit
 of 14. Each further group of four starts in a beat adds one cycle, and so
 does each further group of an earlier beat that is still being walked or
 gathered. The 14-cycle limit therefore holds for a stream in which no beat
 carries more than four starts (R56), which covers every flit of up to four
 TLPs. At the line rate a beat holds its capture entry for six cycles
-(moved at cycle 4 or 5, sent at the end of cycle 10 or 11), which sets the six
-entries.
+(moved at the end of cycle 5, sent at the end of cycle 11). An entry freed by
+the output load is seen by the front one cycle later, because ``move_ready``
+comes from a flop, so egress has seven entries.
 
 12.8 Hold-buffer overflow
 -------------------------
@@ -811,7 +814,7 @@ unit sizes of section 11.2 scaled to the beat and from the flop counts.
 Unit                 Cells        Largest item
 ===================  ===========  ===============================================
 window               about 9,000  five beat entries, gather and move selects
-egress               about 13,000 six capture entries with their marks, read select
+egress               about 14,000 seven capture entries with their marks, read select
 walk and tables      about 8,000  the study's chosen form
 decode               about 3,000  per-slot end
 gather               about 8,000  four selects of nine DWs from 40

@@ -79,14 +79,13 @@ module tlpchk import tlpchk_pkg::*; (
   // Hold buffer
   logic                              direct;
   logic                              flit_release;
-  logic [1:0]                        read_room;
+  logic [1:0]                        read_taken;
   logic [1:0]                        read_valid;
   logic [BEAT_DWS*32-1:0]            read_data;
   logic                              waiting;
   logic [HOLD_BITS:0]                backlog;
   logic                              hold_full;
   logic                              hold_clock_enable;
-  logic                              hold_busy;
 
   // Extractor
   logic                              load_valid;
@@ -222,14 +221,13 @@ module tlpchk import tlpchk_pkg::*; (
     .beat_discard (beat_discard),
     .direct       (direct),
     .flit_release (flit_release),
-    .read_room    (read_room),
+    .read_taken   (read_taken),
     .read_valid   (read_valid),
     .read_data    (read_data),
     .waiting      (waiting),
     .backlog      (backlog),
     .hold_full    (hold_full),
-    .clock_enable (hold_clock_enable),
-    .busy         (hold_busy)
+    .clock_enable (hold_clock_enable)
   );
 
   // ==========================================================================
@@ -248,7 +246,7 @@ module tlpchk import tlpchk_pkg::*; (
     .waiting       (waiting),
     .read_valid    (read_valid),
     .read_data     (read_data),
-    .read_room     (read_room),
+    .read_taken    (read_taken),
     .release_flit  (flit_release),
     .record_free   (record_free),
     .load_valid    (load_valid),

@@ -19,7 +19,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   input  logic                                waiting,
   input  logic [1:0]                          read_valid,
   input  logic [BEAT_DWS*32-1:0]              read_data,
-  output logic [1:0]                          read_room,
+  output logic [1:0]                          read_taken,
   output logic                                release_flit,
 
   // Flit records
@@ -60,7 +60,13 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // Read registers
   logic [1:0]                          read_held;
   logic [1:0]                          read_held_next;
-  logic [BEAT_DWS*32-1:0]              read_beat [2];
+  logic [BEAT_DWS*32-1:0]              read_beat [2][2];
+  logic [1:0]                          read_count [2];
+  logic [1:0]                          read_count_next [2];
+  logic [1:0]                          read_in;
+  logic [1:0]                          read_out;
+  logic [1:0]                          read_in_next;
+  logic [1:0]                          read_out_next;
   logic [1:0]                          read_take;
 
   // Input select
@@ -142,35 +148,49 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // Read registers
   // ==========================================================================
 
-  // Each set has its own register, so a beat read ahead of the head waits
-  // for its turn. The room flag promises a free register for read data that
-  // arrives in a later cycle, because no other read of the set is in flight.
+  // Each set has two read registers in a ring, so a beat read ahead of the
+  // head waits for its turn. The hold buffer counts its reads of a set
+  // against the two registers and frees one on each read_taken pulse, and
+  // two registers let it read a set in every other cycle.
   for (genvar set = 0; set < 2; set++) begin : g_read
-    logic                   read_clk;
-    logic [BEAT_DWS*32-1:0] data;
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic                   read_clk;
+      logic [BEAT_DWS*32-1:0] data;
 
-    tlpchk_clock_gate u_entry_gate_read (
-      .clk         (clk),
-      .enable      (read_valid[set]),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk)
-    );
+      tlpchk_clock_gate u_entry_gate_read (
+        .clk         (clk),
+        .enable      (read_valid[set] && (read_in[set] == 1'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+      );
 
-    always_ff @(posedge read_clk) begin
-      data <= read_data;
+      always_ff @(posedge read_clk) begin
+        data <= read_data;
+      end
+
+      assign read_beat[set][slot] = data;
     end
 
-    assign read_beat[set]      = data;
-
-    assign read_held_next[set] = read_valid[set] || (read_held[set] && !read_take[set]);
-    assign read_room[set]      = (!read_held[set] || read_take[set]) && !read_valid[set];
+    assign read_held[set]       = read_count[set] != 2'd0;
+    assign read_count_next[set] = read_count[set] + 2'(read_valid[set]) - 2'(read_take[set]);
+    assign read_held_next[set]  = read_count_next[set] != 2'd0;
+    assign read_in_next[set]    = read_in[set] ^ read_valid[set];
+    assign read_out_next[set]   = read_out[set] ^ read_take[set];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_held <= '0;
+      read_count[0] <= '0;
+      read_count[1] <= '0;
+      read_in       <= '0;
+      read_out      <= '0;
+      read_taken    <= '0;
     end else begin
-      read_held <= read_held_next;
+      read_count[0] <= read_count_next[0];
+      read_count[1] <= read_count_next[1];
+      read_in       <= read_in_next;
+      read_out      <= read_out_next;
+      read_taken    <= read_take;
     end
   end
 
@@ -222,17 +242,21 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   for (genvar group = 0; group < BEAT_GROUPS; group++) begin : g_select
     localparam int LOW = group * GROUP_BITS;
 
-    logic [1:0] select;
+    logic [3:0] select;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select[0] <= read_held_next[0] && !expect_index_next;
-      select[1] <= read_held_next[1] && expect_index_next;
+      select[0] <= read_held_next[0] && !expect_index_next && !read_out_next[0];
+      select[1] <= read_held_next[0] && !expect_index_next && read_out_next[0];
+      select[2] <= read_held_next[1] && expect_index_next && !read_out_next[1];
+      select[3] <= read_held_next[1] && expect_index_next && read_out_next[1];
     end
 
     assign candidate_data[LOW +: GROUP_BITS] =
-      ({GROUP_BITS{select[0]}} & read_beat[0][LOW +: GROUP_BITS]) |
-      ({GROUP_BITS{select[1]}} & read_beat[1][LOW +: GROUP_BITS]) |
+      ({GROUP_BITS{select[0]}} & read_beat[0][0][LOW +: GROUP_BITS]) |
+      ({GROUP_BITS{select[1]}} & read_beat[0][1][LOW +: GROUP_BITS]) |
+      ({GROUP_BITS{select[2]}} & read_beat[1][0][LOW +: GROUP_BITS]) |
+      ({GROUP_BITS{select[3]}} & read_beat[1][1][LOW +: GROUP_BITS]) |
       ({GROUP_BITS{!(|select)}} & beat_data[LOW +: GROUP_BITS]);
   end
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // tlpchk_hold_buffer.sv
-// Hold-buffer macros, backlog pointers and window load
+// Hold-buffer macros, flit addresses and beat read-back
 // ============================================================================
 
 module tlpchk_hold_buffer import tlpchk_pkg::*; (
@@ -9,263 +9,331 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   input  logic                     set0_clk,
   input  logic                     set1_clk,
 
-  // Flits from ingress
-  input  logic                     flit_valid,
-  input  logic [FLIT_DWS*32-1:0]   flit_data,
+  // Beat bus from ingress
+  input  logic                     beat_valid,
+  input  logic                     beat_index,
+  input  logic [BEAT_DWS*32-1:0]   beat_data,
+  input  logic                     beat_discard,
+  input  logic                     direct,
 
-  // Window load
-  input  logic [1:0]               window_free,
-  output logic                     load_valid,
-  output logic [FLIT_DWS*32-1:0]   load_data,
-  output logic [SEQ_BITS-1:0]      load_seq,
+  // Flit release from the front
+  input  logic                     flit_release,
 
-  // Status and gate enables
-  output logic                     clock_enable,
-  output logic                     read_pending,
-  output logic                     overflow,
-  output logic [HOLD_BITS:0]       backlog
+  // Read-back to the front
+  input  logic [1:0]               read_taken,
+  output logic [1:0]               read_valid,
+  output logic [BEAT_DWS*32-1:0]   read_data,
+
+  // Status and gate enable
+  output logic                     waiting,
+  output logic [HOLD_BITS:0]       backlog,
+  output logic                     hold_full,
+  output logic                     clock_enable
 );
 
-  localparam int                 SLICE_BITS = BEAT_DWS * 32 / 4;
-  localparam int                 GROUP_BITS = 128;
-  localparam int                 GROUPS     = FLIT_DWS * 32 / GROUP_BITS;
-  localparam logic [HOLD_BITS:0] ONE_FLIT   = 1;
-  localparam logic [HOLD_BITS:0] LAST_FREE  = {1'b0, {HOLD_BITS{1'b1}}};
+  localparam int                   SLICES      = 4;
+  localparam int                   SLICE_BITS  = BEAT_DWS * 32 / SLICES;
+  localparam int                   POS_BITS    = HOLD_BITS + 2;
+  localparam logic [HOLD_BITS:0]   FULL_COUNT  = (HOLD_BITS+1)'(HOLD_FLITS);
+  localparam logic [POS_BITS-1:0]  ONE_BEAT    = 1;
+  localparam logic [POS_BITS-1:0]  TWO_BEATS   = 2;
+  localparam logic [POS_BITS-1:0]  THREE_BEATS = 3;
 
-  logic [HOLD_BITS-1:0]     write_address;
-  logic [HOLD_BITS-1:0]     read_address;
-  logic [SEQ_BITS-1:0]      next_seq;
+  // Flit ring and waiting beats
+  logic [HOLD_BITS:0]       write_flit;
+  logic                     pending;
+  logic [HOLD_BITS:0]       release_flit;
+  logic [POS_BITS-1:0]      head;
+  logic                     skipped;
 
-  logic                     full;
-  logic                     write;
-  logic                     read;
-  logic                     direct;
-  logic                     commit;
-  logic                     read_useful;
-  logic                     grow;
-  logic                     shrink;
+  // Read candidates, one a set
+  logic [1:0]               candidate_valid;
+  logic [1:0]               candidate_head;
+  logic [HOLD_BITS-1:0]     candidate_address [2];
+
+  // Cycle decisions
+  logic [1:0]               write;
+  logic [1:0]               read;
+  logic                     read_head;
+  logic                     read_next;
+
+  // Next state
+  logic [HOLD_BITS:0]       write_flit_next;
+  logic                     pending_next;
+  logic [HOLD_BITS:0]       release_flit_next;
+  logic [HOLD_BITS:0]       count_next;
+  logic [POS_BITS-1:0]      write_position;
+  logic [POS_BITS-1:0]      write_position_next;
+  logic [POS_BITS-1:0]      rewound_head;
+  logic [POS_BITS-1:0]      read_head_next;
+  logic [POS_BITS-1:0]      head_next;
+  logic                     skipped_next;
+  logic [POS_BITS-1:0]      unread_next;
+  logic [HOLD_BITS-1:0]     following_address;
+  logic                     head_ready;
+  logic                     following_ready;
+  logic [1:0]               candidate_valid_next;
+  logic [1:0]               outstanding [2];
+  logic [1:0]               outstanding_next [2];
+  logic [1:0]               candidate_head_next;
+  logic [HOLD_BITS-1:0]     candidate_address_next [2];
   logic [HOLD_BITS:0]       backlog_next;
-  logic                     full_next;
-  logic                     waiting_next;
-  logic [HOLD_BITS-1:0]     ahead_next;
-  logic                     read_pending_next;
-  logic [HOLD_BITS-1:0]     write_address_next;
-  logic [HOLD_BITS-1:0]     read_address_next;
+
+  // Macro pins and read bus
   logic [1:0]               access;
-  logic [1:0]               set_write;
   logic [HOLD_BITS-1:0]     address [2];
-  logic [FLIT_DWS*32-1:0]   read_data;
-  logic                     load_read_next;
+  logic [BEAT_DWS*32-1:0]   set_data [2];
 
   // ==========================================================================
   // Access decision
   // ==========================================================================
 
-  // Every flit is written in the cycle it is complete, and is also loaded
-  // straight into the window when nothing older waits.
-  assign full     = backlog[HOLD_BITS];
-  assign write    = flit_valid && !full;
-  assign overflow = flit_valid && full;
-  assign direct   = write && (backlog == '0) && (window_free != 2'd0);
+  // A write always wins its set. The candidates were chosen in the previous
+  // cycle, so in this cycle only the write of the beat register decides
+  // between the head and the beat after it, which lies in the other set.
+  assign write[0] = beat_valid && !beat_index;
+  assign write[1] = beat_valid && beat_index;
 
-  // A waiting flit is read in every cycle without a write, before it is
-  // known whether a window entry will be free. The read data loads only if
-  // window_free allows it in the next cycle, and is otherwise dropped and
-  // read again; the macro output is never relied on to hold. While a read is
-  // pending the next flit is read ahead, and that read is dropped too when
-  // the pending one does not load, so the macro pins see only flops.
-  assign commit              = read_pending && (window_free != 2'd0);
-  assign read                = !write && (backlog != '0);
-  assign read_useful         = read && (!read_pending || (commit && (backlog != ONE_FLIT)));
+  for (genvar set = 0; set < 2; set++) begin : g_decide
+    assign read[set] = candidate_valid[set] && !write[set] &&
+                       (candidate_head[set] || !(candidate_valid[1-set] && !write[1-set]));
+  end
 
-  // The set gates and the chip enables follow the backlog alone, which keeps
-  // the window state off their paths
-  assign clock_enable = write || (backlog != '0);
+  assign read_head = |(read & candidate_head);
+  assign read_next = |(read & ~candidate_head);
 
   // ==========================================================================
-  // Pointers
+  // Flit ring
   // ==========================================================================
 
-  assign read_pending_next  = read_useful;
-  assign write_address_next = write_address + HOLD_BITS'(write);
-  assign read_address_next  = read_address + HOLD_BITS'(commit || direct);
+  // The pending beat 0 holds the address at the write pointer. A discard
+  // leaves the pointer, so the new beat 0 overwrites that address.
+  assign write_flit_next   = write_flit + (HOLD_BITS+1)'(write[1]);
+  assign pending_next      = write[0] || (pending && !write[1] && !beat_discard);
+  assign release_flit_next = release_flit + (HOLD_BITS+1)'(flit_release);
+  assign count_next        = write_flit_next - release_flit_next + (HOLD_BITS+1)'(pending_next);
 
-  assign grow   = write && !direct && !commit;
-  assign shrink = commit && !write;
+  // ==========================================================================
+  // Waiting beats
+  // ==========================================================================
+
+  // Positions count beats in stream order, flit address above the beat
+  // index. The waiting beats lie from the head to the write position, less
+  // the one beat after the head when it was read first.
+  assign write_position      = {write_flit, pending};
+  assign write_position_next = {write_flit_next, pending_next};
+
+  // A discarded beat 0 that was taken directly leaves the head one beat
+  // past the address that the new beat 0 takes
+  assign rewound_head = (beat_discard && (head == write_position)) ? {write_flit, 1'b0} : head;
+
+  assign read_head_next = rewound_head + (skipped ? TWO_BEATS : ONE_BEAT);
 
   always_comb begin
-    backlog_next = backlog;
-    if (grow) begin
-      backlog_next = backlog + 1'b1;
-    end else if (shrink) begin
-      backlog_next = backlog - 1'b1;
+    head_next    = rewound_head;
+    skipped_next = skipped;
+    if (read_head) begin
+      head_next    = read_head_next;
+      skipped_next = 1'b0;
+    end else if (read_next) begin
+      skipped_next = 1'b1;
+    end
+    if (beat_valid && direct) begin
+      head_next = write_position_next;
     end
   end
 
-  // Copy inputs, with the late commit kept to a final select
-  assign full_next    = grow ? (backlog == LAST_FREE) : (!shrink && full);
-  assign waiting_next = grow || (shrink ? (backlog != ONE_FLIT) : (backlog != '0));
-  assign ahead_next   = (commit || direct) ? read_address + HOLD_BITS'(2) : read_address + HOLD_BITS'(1);
+  assign unread_next       = write_position_next - head_next;
+  assign following_address = head_next[HOLD_BITS:1] + HOLD_BITS'(head_next[0]);
 
+  // A beat 0 is read only once its beat 1 is written, so that no read-back
+  // beat can be discarded
+  assign head_ready      = head_next[0] ? (unread_next >= ONE_BEAT) : (unread_next >= TWO_BEATS);
+  assign following_ready = !skipped_next && (head_next[0] ? (unread_next >= THREE_BEATS) : (unread_next >= TWO_BEATS));
+
+  // The front holds two read registers for each set. Each read counts
+  // against them until the front reports the beat taken, and a set is never
+  // read in two cycles in a row.
+  for (genvar set = 0; set < 2; set++) begin : g_candidate
+    logic head_set;
+
+    assign head_set = head_next[0] == 1'(set);
+
+    assign outstanding_next[set]       = outstanding[set] + 2'(read[set]) - 2'(read_taken[set]);
+    assign candidate_head_next[set]    = head_set;
+    assign candidate_valid_next[set]   = (outstanding_next[set] != 2'd2) && !read[set] && (head_set ? head_ready : following_ready);
+    assign candidate_address_next[set] = head_set ? head_next[HOLD_BITS:1] : following_address;
+  end
+
+  // Flits with a beat still waiting. The beat read first after the head is
+  // never the last waiting beat of its flit.
+  assign backlog_next = (unread_next == '0) ? '0 : (write_flit_next + (HOLD_BITS+1)'(pending_next)) - head_next[POS_BITS-1:1];
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // A read issued in this cycle keeps waiting high in the next, while its
+  // data is on the read bus and not yet in a read register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_address  <= '0;
-      backlog       <= '0;
-      read_pending  <= 1'b0;
-      next_seq      <= '0;
+      write_flit      <= '0;
+      pending         <= 1'b0;
+      release_flit    <= '0;
+      head            <= '0;
+      skipped         <= 1'b0;
+      candidate_valid <= '0;
+      outstanding[0]  <= '0;
+      outstanding[1]  <= '0;
+      read_valid      <= '0;
+      waiting         <= 1'b0;
+      backlog         <= '0;
+      hold_full       <= 1'b0;
     end else begin
-      read_pending  <= read_pending_next;
-      read_address  <= read_address_next;
-      backlog       <= backlog_next;
-      if (load_valid) begin
-        next_seq <= next_seq + 1'b1;
-      end
+      write_flit      <= write_flit_next;
+      pending         <= pending_next;
+      release_flit    <= release_flit_next;
+      head            <= head_next;
+      skipped         <= skipped_next;
+      candidate_valid <= candidate_valid_next;
+      outstanding[0]  <= outstanding_next[0];
+      outstanding[1]  <= outstanding_next[1];
+      read_valid      <= read;
+      waiting         <= (unread_next != '0) || read_head || read_next;
+      backlog         <= backlog_next;
+      hold_full       <= count_next == FULL_COUNT;
     end
   end
+
+  always_ff @(posedge clk) begin
+    candidate_head       <= candidate_head_next;
+    candidate_address[0] <= candidate_address_next[0];
+    candidate_address[1] <= candidate_address_next[1];
+  end
+
+  // The write opens the gate from the beat register, and a read only from a
+  // candidate registered in the previous cycle
+  assign clock_enable = beat_valid || (|candidate_valid);
 
   // ==========================================================================
   // Macro access
   // ==========================================================================
 
-  // Each set decodes its address and enables from its own copies of the
-  // pointer state, placed by the set, so no pin sees more than a 2-input
-  // and and one multiplexer from a flop. The copies are kept apart with
-  // keep, because synthesis merges equal flops otherwise.
+  // Each set takes its write address from its own copy of the write
+  // pointer, placed by the set. The copies are kept apart with keep, because
+  // synthesis merges equal flops otherwise.
   for (genvar set = 0; set < 2; set++) begin : g_access
     logic [HOLD_BITS-1:0] write_copy;
-    logic [HOLD_BITS-1:0] issue_copy;
-    logic                 full_copy;
-    logic                 waiting_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_copy   <= '0;
-        issue_copy   <= '0;
-        full_copy    <= 1'b0;
-        waiting_copy <= 1'b0;
+        write_copy <= '0;
       end else begin
-        write_copy   <= write_address_next;
-        issue_copy   <= read_pending_next ? ahead_next : read_address_next;
-        full_copy    <= full_next;
-        waiting_copy <= waiting_next;
+        write_copy <= write_flit_next[HOLD_BITS-1:0];
       end
     end
 
-    assign set_write[set] = flit_valid && !full_copy;
-    assign access[set]    = set_write[set] || waiting_copy;
-    assign address[set]   = set_write[set] ? write_copy : issue_copy;
+    assign access[set]  = write[set] || read[set];
+    assign address[set] = write[set] ? write_copy : candidate_address[set];
   end
-
-  // The write pointer is the copy of set 0, so that no equal register is
-  // left for synthesis to merge into the copies
-  assign write_address = g_access[0].write_copy;
 
   // ==========================================================================
   // Macros
   // ==========================================================================
 
-  // Set 0 holds beat 0 and set 1 beat 1, slice k holds beat bytes 32k to 32k+31.
-  // The instances are written out so that their names carry set and slice.
+  // Set k holds beat k of every flit, slice j bytes 32j to 32j+31 of the
+  // beat. The instances are written out so that their names carry set and
+  // slice.
   tlpchk_sram_64x256 u_set0_slice0 (
     .clk        (set0_clk),
     .ce         (access[0]),
-    .we         (set_write[0]),
+    .we         (write[0]),
     .addr       (address[0]),
-    .write_data (flit_data[0*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[0*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[0*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[0][0*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set0_slice1 (
     .clk        (set0_clk),
     .ce         (access[0]),
-    .we         (set_write[0]),
+    .we         (write[0]),
     .addr       (address[0]),
-    .write_data (flit_data[1*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[1*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[1*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[0][1*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set0_slice2 (
     .clk        (set0_clk),
     .ce         (access[0]),
-    .we         (set_write[0]),
+    .we         (write[0]),
     .addr       (address[0]),
-    .write_data (flit_data[2*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[2*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[2*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[0][2*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set0_slice3 (
     .clk        (set0_clk),
     .ce         (access[0]),
-    .we         (set_write[0]),
+    .we         (write[0]),
     .addr       (address[0]),
-    .write_data (flit_data[3*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[3*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[3*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[0][3*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set1_slice0 (
     .clk        (set1_clk),
     .ce         (access[1]),
-    .we         (set_write[1]),
+    .we         (write[1]),
     .addr       (address[1]),
-    .write_data (flit_data[BEAT_DWS*32 + 0*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[BEAT_DWS*32 + 0*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[0*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[1][0*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set1_slice1 (
     .clk        (set1_clk),
     .ce         (access[1]),
-    .we         (set_write[1]),
+    .we         (write[1]),
     .addr       (address[1]),
-    .write_data (flit_data[BEAT_DWS*32 + 1*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[BEAT_DWS*32 + 1*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[1*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[1][1*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set1_slice2 (
     .clk        (set1_clk),
     .ce         (access[1]),
-    .we         (set_write[1]),
+    .we         (write[1]),
     .addr       (address[1]),
-    .write_data (flit_data[BEAT_DWS*32 + 2*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[BEAT_DWS*32 + 2*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[2*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[1][2*SLICE_BITS +: SLICE_BITS])
   );
 
   tlpchk_sram_64x256 u_set1_slice3 (
     .clk        (set1_clk),
     .ce         (access[1]),
-    .we         (set_write[1]),
+    .we         (write[1]),
     .addr       (address[1]),
-    .write_data (flit_data[BEAT_DWS*32 + 3*SLICE_BITS +: SLICE_BITS]),
-    .read_data  (read_data[BEAT_DWS*32 + 3*SLICE_BITS +: SLICE_BITS])
+    .write_data (beat_data[3*SLICE_BITS +: SLICE_BITS]),
+    .read_data  (set_data[1][3*SLICE_BITS +: SLICE_BITS])
   );
 
   // ==========================================================================
-  // Window load
+  // Read bus
   // ==========================================================================
 
-  assign load_valid = direct || commit;
-  assign load_seq   = next_seq;
+  // Each slice takes its set select from its own copy of the read flag, to
+  // bound the fanout of each flop
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_read
+    localparam int LOW = slice * SLICE_BITS;
 
-  // Every group of 128 data bits takes its select from its own copy of the
-  // read flag, to bound the fanout of each flop. The copies are set from
-  // registered state alone, so the window's free count and the reset port
-  // stay off their long input net. After a read, any load takes read data,
-  // except after the read ahead of the last waiting flit, whose commit can
-  // empty the backlog for a straight load. The copies need no reset, because
-  // the backlog is cleared in the first reset cycle.
-  assign load_read_next = read && !(read_pending && (backlog == ONE_FLIT));
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_load
-    localparam int LOW = group * GROUP_BITS;
-
-    logic read_copy;
+    logic select_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      read_copy <= load_read_next;
+      select_copy <= read[1];
     end
 
-    assign load_data[LOW +: GROUP_BITS] = read_copy ? read_data[LOW +: GROUP_BITS] : flit_data[LOW +: GROUP_BITS];
+    assign read_data[LOW +: SLICE_BITS] = select_copy ? set_data[1][LOW +: SLICE_BITS] : set_data[0][LOW +: SLICE_BITS];
   end
 
 endmodule
