@@ -596,7 +596,7 @@ Unit               Function
 ingress            beat register, beat sequence and mask checks, flit tag
 hold buffer        set ``k`` written with beat ``k`` of every flit, read-back
                    of waiting beats on one beat bus
-read registers     one per set, the read-back beats, in the front
+read registers     two per set, the read-back beats, in the front
 window             five beat entries, gather view and move to egress
 decode             per-slot kind and TLP end of one beat
 walk               per-beat tables and framing walk, groups of starts
@@ -691,10 +691,14 @@ set is therefore written at most once in two cycles for a legal beat
 sequence, and never waits. The read data of the two sets share one beat bus
 to the front, so each channel has a 256-bit 2:1 select at its mouth and at
 most one set is read in a cycle. The read data is registered in the front in
-the cycle after the read, in the read register of its set, and from there it
-is decoded and loaded into the window like a beat from the port. Decode takes
-the two read registers in stream order, so a beat read early waits in its
-register (R51).
+the cycle after the read, in one of the two read registers of its set, and
+from there it is decoded and loaded into the window like a beat from the
+port. Decode takes the read registers in stream order, so a beat read early
+waits in its register (R51). The hold buffer counts its reads of each set
+against the set's two registers, and the front returns one on each beat that
+it takes, one cycle later. A set can then be read in every other cycle, which
+a single register per set would not allow, because its return takes three
+cycles.
 
 Waiting beats are read back in stream order. A read of set ``k`` can use
 every cycle in which set ``k`` is not written. At the line rate the written
@@ -756,9 +760,10 @@ record, and the drop marks by a segmented scan over the beat's 32 slots, in
 which a start sets the state to its verdict and the slot after an end clears
 it, with the state carried from the previous beat) and stores them with the
 entry (R57). The output register takes the head entry's beat and marks when
-they are formed. ``eg_ready`` reaches only the output register's gate enable
-and the head pointer, as before. An entry freed by the output register's load
-can take a move in the same cycle (R58).
+they are formed. ``eg_ready`` reaches only the output register's gate enable,
+the head pointer and the entry valid flags. ``move_ready`` comes from a flop,
+so an entry freed by the output register's load is offered to the front one
+cycle later, and the seventh entry covers that cycle at the line rate (R58).
 
 The cycle plan is listed below for back-to-back flits with at most four TLPs
 in each beat and ``eg_ready`` held high. Cycle 0 is the cycle in which beat 0
