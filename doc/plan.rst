@@ -377,22 +377,32 @@ start utilization          48.0%
 The macros are placed by the floorplan script, and the logic regions follow
 from them, from the port sides and from the sites of the regional gates, which
 the script places with the clock trunk. The regions are listed below, with x
-from the west edge and y from the south edge.
+from the west edge and y from the south edge, as placed on the die of
+353.808 x 221.130 um.
 
 ==================  ================================  ==============================================
 Region              Place (um)                        Contents
 ==================  ================================  ==============================================
-hold-buffer block   x 17 to 257, y 1 to 95            four 18 um channels, each west of a 33.25 um
-                                                      column of two 64x256 macros (slices 0 to 3),
-                                                      a fifth channel and the 256x128 log macro
-front               west third, above the block       ingress, window, decode, scan, walk, gather
-lanes               near x 177 and 232, above the     three check lanes in two rows, around their
-                    block                             gates
-control             east of the lanes, below the      sequencer, registers, FIFO link side, the
-                    keep-out                          256x32 log macro at the north edge
-egress              east strip, below the keep-out    capture entries and output register
-keep-out            x 325 to 349, y 194 to 218        process and voltage monitor
+front               west third at full height         ingress, window, decode, scan, walk, gather
+hold-buffer block   x 126.5 to 332.1, y 1 to 97       four 18 um channels, each west of a 33.25 um
+                                                      column of two 64x256 macros (slices 0 to 3)
+lanes               above the block, x 127 to 242     check lanes in two rows, around their gates
+log                 north edge, x 242 to 281          the 256x128 header and the 256x32 information
+                                                      macro, the log logic west of the header
+control             above the block, beside the       sequencer, registers, FIFO link side, AHB
+                    lanes and below the AHB pins      bridge
+egress              the 20 um strip east of the       capture entries and output register
+                    block and the area north of the
+                    block's east end, below the
+                    keep-out
+keep-out            x 330 to 354, y 197 to 221        process and voltage monitor
 ==================  ================================  ==============================================
+
+The block stands in the south-east and ends 20 um west of the core's east
+edge, so the beat buses from the front in the west pass the columns once,
+and egress lies east and north of the block. The script moves the block's
+west edge back until the last column, pushed east by the pin track steps,
+ends on or before the strip.
 
 Each hold-buffer column is one 256-bit slice: set 0's macro at the bottom and
 set 1's above it, both in R0 with their pins (all on the west edge, M4) facing
@@ -401,12 +411,21 @@ read data paths, so about 512 signals pass its north mouth against about 1,150
 vertical tracks on M3, M5 and M7 (R12). Macros block only M1 to M4, so the
 clock spine and the beat buses cross them on M5 to M7.
 
-Soft placement blockages cover the five channels and the strip east of the
-log macro up to a 45 um egress band along the east edge, from the core's
-south edge to the block's top. Global placement leaves them empty, while
-repair and hold buffers may still be placed there. Logic placed in the
-channels drove its buses east over the macros, where M6 is the only
-east-west layer left.
+The log takes its records from the lanes and serves the AHB reads, and its
+error reports leave on the north edge. The log header therefore stands on the
+north edge about 4 um east of the error pins, and the information macro about
+12 um east of the header. Both face west, over the lanes and the AHB bridge.
+
+Soft placement blockages cover the four channels from the core's south edge
+to the block's top. Global placement leaves them empty, while repair and hold
+buffers may still be placed there. Logic placed in the channels drove its
+buses east over the macros, where M6 is the only east-west layer left.
+
+The egress strip has no blockage. A blockage would keep egress out with the
+rest, and a placement region holds only the cells named as its members. In the
+flat synthesis only the flops and clock gates carry their unit's name (29,762
+of the 149,412 standard cells), and every other cell has a generated name, so a
+region could hold egress's flops but not its logic.
 
 8.3 Keep-out
 ------------
@@ -450,7 +469,7 @@ stacks less than a micron from that edge closed some of those tracks, and the
 detailed router stopped on them. The M5 pitch is therefore a tenth of the
 hold-buffer column pitch (51.3 um), and the offset puts every macro's pin edge
 4.0 um east of the end of an M5 pair, so all ten macros meet the grid alike.
-The log information macro is moved west by up to one pitch to the same gap.
+The two log macros are moved east by up to one pitch to the same gap.
 Each pin is a stub one M4 wire wide and 0.024 or 0.036 um long, inside the
 macro's M4 obstruction, so a wire reaches it only on an M4 track through its
 middle, and a via only from an M5 track that crosses it. Every macro is

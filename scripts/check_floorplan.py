@@ -369,27 +369,114 @@ def check(facts, settings, report):
         columns.append(column)
     complete = all(column["set0"] and column["set1"] for column in columns)
     report.check("hold-buffer macros", complete, "one set 0 and one set 1 macro in each of four slices")
-    headers = [m for m in macros if m["master"] == HEADER_MASTER]
-    if complete and len(headers) == 1:
+    halo = settings["macro_halo"]
+    target = settings["channel_width"]
+    soft = [blockage["box"] for blockage in facts["blockages"] if blockage["soft"]]
+    block = None
+    if complete:
         stacked = all(column["set0"]["box"][3] <= column["set1"]["box"][1] + 1e-3
                       and abs(column["set0"]["box"][0] - column["set1"]["box"][0]) < 1e-3 for column in columns)
         report.check("hold-buffer columns", stacked, "set 0 below set 1 in one column for each slice")
-        west = settings["buffer_block_x"]
+        block = [columns[0]["set0"]["box"][0], min(column["set0"]["box"][1] for column in columns),
+                 columns[3]["set0"]["box"][2], max(column["set1"]["box"][3] for column in columns)]
+
+        # The first channel's west edge is known only from its blockage
+        first = [box for box in soft if abs(box[2] - (block[0] - halo)) <= TOLERANCE]
         widths = []
-        for column in columns + [{"set0": headers[0]}]:
-            widths.append(column["set0"]["box"][0] - west)
+        west = first[0][0] - halo if first else None
+        for column in columns:
+            widths.append(column["set0"]["box"][0] - west if west is not None else 0.0)
             west = column["set0"]["box"][2]
-        target = settings["channel_width"]
         wrong = [value for value in widths
                  if value < target - TOLERANCE or value > target + PIN_TRACK_PERIOD + TOLERANCE]
         report.check("channel widths", not wrong,
                      "channels " + ", ".join(f"{value:.3f}" for value in widths)
                      + f" um, target {target:.0f} to {target + PIN_TRACK_PERIOD:.3f}")
+
+        missing = []
+        west = first[0][0] - halo if first else block[0] - target
+        for index, column in enumerate(columns):
+            channel = [west + halo, block[1], column["set0"]["box"][0] - halo, column["set1"]["box"][3]]
+            if not any(covers(box, channel) and box[0] >= west + halo - TOLERANCE
+                       and box[2] <= channel[2] + TOLERANCE for box in soft):
+                missing.append(f"slice {index}")
+            west = column["set0"]["box"][2]
+        report.check("channel blockages", not missing,
+                     f"{4 - len(missing)} of 4 channels under a soft blockage"
+                     + (f", none for {missing[0]}" if missing else ""))
+
+        strip = facts["core"][2] - block[2]
+        wanted = settings["egress_strip"]
+        report.check("egress strip", wanted - TOLERANCE <= strip <= wanted + PIN_TRACK_PERIOD + TOLERANCE,
+                     f"columns x {block[0]:.3f} to {block[2]:.3f} um, y {block[1]:.3f} to {block[3]:.3f} um, "
+                     f"strip {strip:.3f} um, target {wanted:.0f}")
+        area = [block[2], facts["core"][1], facts["core"][2], keepout[1]]
+        blocked = [blockage for blockage in facts["blockages"] if overlaps(blockage["box"], area)]
+        report.check("egress strip open", not blocked, f"{len(blocked)} blockages in the egress strip")
     else:
-        report.check("channel widths", False, "the hold-buffer block is incomplete")
+        for name in ("channel widths", "channel blockages", "egress strip", "egress strip open"):
+            report.check(name, False, "the hold-buffer block is incomplete")
+
+    # Log macros on the north edge, east of the error pins, pins facing west
+    headers = [m for m in macros if m["master"] == HEADER_MASTER]
     infos = [m for m in macros if m["master"] == INFO_MASTER]
-    report.check("log information macro", len(infos) == 1 and infos[0]["box"][1] > height / 2,
-                 "in the north half" if infos else "missing")
+    if len(headers) == 1 and len(infos) == 1 and block:
+        header = headers[0]["box"]
+        info = infos[0]["box"]
+        north = facts["core"][3] - 2.0
+        step = (columns[1]["set0"]["box"][0] - columns[0]["set0"]["box"][0]) / 10 + PIN_TRACK_PERIOD + TOLERANCE
+        error_east = settings["error_pin_span"][1]
+        header_gap = header[0] - error_east
+        info_gap = info[0] - header[2]
+        placed = (header[3] >= north and info[3] >= north and header[1] >= block[3]
+                  and settings["log_pin_gap"] - TOLERANCE <= header_gap <= settings["log_pin_gap"] + step
+                  and settings["info_gap"] - TOLERANCE <= info_gap <= settings["info_gap"] + step
+                  and info[2] + halo <= keepout[0])
+        report.check("log macros", placed,
+                     f"header x {header[0]:.3f} to {header[2]:.3f} um, y {header[1]:.3f} to {header[3]:.3f} um, "
+                     f"{header_gap:.2f} um east of the error pins, information macro {info_gap:.2f} um east of it")
+    else:
+        report.check("log macros", False, "missing log macro or hold-buffer block")
+
+    # Regional gate sites
+    by_name = {inst["name"]: inst for inst in instances}
+    if block and len(headers) == 1:
+        header = headers[0]["box"]
+        centre_x = (block[0] + block[2]) / 2
+
+        def in_site(label, x, y):
+            if label == "front":
+                return x < width / 3 and abs(y - height / 2) <= 0.1 * height
+            if label.startswith("lane"):
+                return block[0] - TOLERANCE <= x <= header[0] and y >= block[3]
+            if label in ("set0", "set1"):
+                return block[0] <= x <= block[2] and block[3] <= y <= block[3] + 10
+            if label == "egress":
+                return centre_x <= x <= facts["core"][2] and block[3] <= y <= keepout[1]
+            if label == "log":
+                return header[0] - 20 <= x <= header[0] and header[1] <= y <= header[3]
+            if label == "ungated":
+                return abs(x - width / 2) <= width / 6 and abs(y - height / 2) <= height / 4
+            return False
+
+        sited = {}
+        for name in facts["gate_paths"]:
+            match = re.search(r"u_gate_([a-z]+\d*)", name)
+            if name in by_name and match:
+                label = match.group(1)
+                if label == "lane":
+                    index = re.search(r"\[(\d+)\\?\][^\[]*u_gate_lane", name)
+                    label = "lane" + (index.group(1) if index else "?")
+                sited[label] = by_name[name]["box"]
+        if "clk_tap_ungated" in by_name:
+            sited["ungated"] = by_name["clk_tap_ungated"]["box"]
+        astray = sorted(label for label, box in sited.items() if not in_site(label, box[0], box[1]))
+        gates = len(sited) - ("ungated" in sited)
+        report.check("gate sites", gates >= 8 and "ungated" in sited and not astray,
+                     f"{gates} gates and the ungated tap, {len(astray)} outside their region"
+                     + (f", first {astray[0]}" if astray else ""))
+    else:
+        report.check("gate sites", False, "missing log header or hold-buffer block")
 
     # Routing layers
     bottom = settings.get("config_MIN_ROUTING_LAYER", "")
@@ -404,7 +491,6 @@ def check(facts, settings, report):
     # Clock trunk
     gates = facts["gate_paths"]
     report.check("regional gates", len(gates) >= 8, f"{len(gates)} regional gates found")
-    by_name = {inst["name"]: inst for inst in instances}
     deep = [name for name, chain in gates.items()
             if len(chain) != 3 or chain[-1] != "link_clk" or chain[-2] != "clk_root"]
     report.check("gate depth", gates and not deep, f"{len(deep)} gates not exactly two buffers from the pin")

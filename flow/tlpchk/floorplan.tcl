@@ -305,7 +305,7 @@ proc spread_edge_pins {names side layers low high} {
 # Design
 # ============================================================================
 
-set_thread_count $thread_count
+set_thread_count $::env(NUM_CORES)
 
 # The constraints are read from their source rather than from synthesis, so
 # that a constraint change sends the flow back to the floorplan only.
@@ -386,19 +386,47 @@ if {!$::env(SKIP_REPAIR_TIE_FANOUT)} {
 
 # Each hold-buffer column is an 18 um channel and then a slice: set 0 at the
 # bottom and set 1 above it, in R0 so that the pins on the west edge face the
-# channel. The log header stands after a fifth channel, and the log
-# information macro in the control region beside the keep-out.
+# channel. The block stands in the south-east and ends the egress strip west
+# of the core's east edge, so the beat buses from the front in the west pass
+# the columns once, and egress lies east and north of the block.
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$m + $core_width}]
 set core_y1 [expr {$m + $core_height}]
 
-set column_x $buffer_block_x
+# Channel west edge and macro x of each column, from the block's west edge
+proc column_places {west} {
+  global buffer_master channel_width
+  set places {}
+  set column_x $west
+  foreach slice {0 1 2 3} {
+    set inst [find_macro $buffer_master "*set0*slice${slice}*"]
+    set x [pin_track_up $inst [expr {$column_x + $channel_width}]]
+    lappend places $column_x $x
+    set column_x [expr {$x + [macro_width $inst]}]
+  }
+  return $places
+}
+
+# The pin track steps push each column east, so the west edge moves back
+# until the last column ends on or before the strip.
+set buffer_width [macro_width [find_macro $buffer_master "*set0*slice0*"]]
+set block_limit  [expr {$core_x1 - $egress_strip}]
+set block_west   [snap_down [expr {$block_limit - 4 * ($channel_width + $buffer_width)}] $site_width]
+while {1} {
+  set channels [column_places $block_west]
+  set block_east [expr {[lindex $channels end] + $buffer_width}]
+  if {$block_east <= $block_limit + 1e-6} {
+    break
+  }
+  set block_west [expr {$block_west - max($site_width, [snap_up [expr {$block_east - $block_limit}] $site_width])}]
+}
+if {$block_west < $core_x0 + $macro_halo} {
+  utl::error FLW 905 [format "the hold-buffer block starts at %.1f um, west of the core at %.1f um" $block_west $core_x0]
+}
+
 set block_top $core_y0
-set channels {}
-foreach slice {0 1 2 3} {
-  set x [pin_track_up [find_macro $buffer_master "*set0*slice${slice}*"] [expr {$column_x + $channel_width}]]
-  lappend channels $column_x $x
+foreach {column_x x} $channels slice {0 1 2 3} {
   set y $core_y0
   foreach set_name {set0 set1} {
     set inst [find_macro $buffer_master "*${set_name}*slice${slice}*"]
@@ -407,17 +435,9 @@ foreach slice {0 1 2 3} {
     set y [snap_up [expr {$y + [macro_height $inst]}] $row_height]
     set block_top [expr {max($block_top, $y)}]
   }
-  set column_x [expr {$x + [macro_width $inst]}]
 }
-
-set header [find_macro $header_master "*log*header*"]
-set x [pin_track_up $header [expr {$column_x + $channel_width}]]
-lappend channels $column_x $x
-fix_macro $header $x [pin_track_row $header $core_y0 1] R0
-set block_east [expr {$column_x + $channel_width + [macro_width $header]}]
-if {$block_east + $macro_halo > $core_x1} {
-  utl::error FLW 905 [format "the hold-buffer block ends at %.1f um, beyond the core at %.1f um" $block_east $core_x1]
-}
+utl::report [format "Hold-buffer block: x %.3f to %.3f um, y %.3f to %.3f um, egress strip %.3f um" \
+  $block_west $block_east $core_y0 $block_top [expr {$core_x1 - $block_east}]]
 
 # The channels hold the macro pins and their buffers only. Logic placed there
 # drives its buses east across the macros, where M6 is the only east-west
@@ -428,13 +448,10 @@ foreach {x0 x1} $channels {
   $channel setSoft
 }
 
-# East of the block, the bottom strip is kept free up to the egress band.
-# Window flops placed there pulled the read data of the last column east
-# across the log header.
-set strip_x0 [expr {$block_east + $macro_halo}]
-set strip_x1 [expr {$core_x1 - $egress_band}]
-set strip [odb::dbBlockage_create $block [um $strip_x0] [um $core_y0] [um $strip_x1] [um $block_top]]
-$strip setSoft
+# The egress strip east of the block carries no blockage. A blockage would
+# keep egress out as well, and a placement region takes its cells by
+# instance, while flat synthesis leaves the unit's name on its flops and
+# clock gates only. The strip is left to the pull of the egress pins.
 
 # Every macro has its pins on its west edge, one on each M4 track, so each
 # pin leaves west on its own track. A strap pair of M5 less than a micron from
@@ -460,14 +477,39 @@ proc strap_gap {x} {
   return [expr {fmod($x - $west + 100 * $strap_pitch, $strap_pitch) - $pair_width}]
 }
 
-set info [find_macro $info_master "*log*info*"]
-set info_x [snap_down [expr {$die_width - $keepout_size - $info_keepout_gap - [macro_width $info]}] $site_width]
-set info_x [pin_track_up $info [expr {$info_x - 8 * $site_width}]]
-while {abs([strap_gap $info_x] - $pin_strap_gap) > 0.5} {
-  set info_x [expr {$info_x - 8 * $site_width}]
+# First site at or east of x with an M5 track through the pins and the pin
+# edge at the strap gap. A step of eight sites keeps the M5 track.
+proc strap_site {inst x} {
+  global pin_strap_gap site_width
+  set x [pin_track_up $inst $x]
+  for {set tries 0} {abs([strap_gap $x] - $pin_strap_gap) > 0.5} {incr tries} {
+    if {$tries > 32} {
+      utl::error FLW 906 "no site near [format %.3f $x] um puts [$inst getName] at the strap gap"
+    }
+    set x [expr {$x + 8 * $site_width}]
+  }
+  return $x
 }
+
+# The log takes its records from the lanes and serves the AHB reads, and its
+# error reports leave on the north edge. Both log macros therefore stand on
+# the north edge just east of the error pins, with their pins facing west
+# over the lanes and the AHB bridge.
+set header   [find_macro $header_master "*log*header*"]
+set header_x [strap_site $header [expr {[lindex $error_pin_span 1] + $log_pin_gap}]]
+set header_y [pin_track_row $header [snap_down [expr {$core_y1 - [macro_height $header]}] $row_height] -1]
+fix_macro $header $header_x $header_y R0
+
+set info   [find_macro $info_master "*log*info*"]
+set info_x [strap_site $info [expr {$header_x + [macro_width $header] + $info_gap}]]
 set info_y [pin_track_row $info [snap_down [expr {$core_y1 - [macro_height $info]}] $row_height] -1]
 fix_macro $info $info_x $info_y R0
+if {$info_x + [macro_width $info] + $macro_halo > $die_width - $keepout_size} {
+  utl::error FLW 912 [format "the log information macro ends at %.1f um, in the keep-out" [expr {$info_x + [macro_width $info]}]]
+}
+if {$header_y < $block_top + $macro_halo} {
+  utl::error FLW 913 [format "the log header starts at y %.1f um, on the hold-buffer block" $header_y]
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -605,24 +647,27 @@ pdngen
 # Clock trunk
 # ============================================================================
 
-# Gate sites follow the regions: x as a share of the die width, y as a share
-# of the core height above the hold-buffer block. The lanes stand in two rows.
+# Gate sites follow the regions. The front takes the west third at mid
+# height, the lanes stand in two rows above the block between the front and
+# the log, set 0 and set 1 over the middle of the block, egress east above the
+# block and below the keep-out, and the log gate west of the log header.
 set upper [expr {$core_y1 - $block_top}]
-set buffer_centre [expr {($buffer_block_x + $block_east) / 2}]
+set buffer_centre [expr {($block_west + $block_east) / 2}]
 set lane_count [llength [find_gates lane*]]
 set lane_columns [expr {($lane_count + 1) / 2}]
+set lane_span [expr {$header_x - $block_west}]
 
 set sites [dict create]
-dict set sites front   [list [expr {0.20 * $die_width}] [expr {$block_top + 0.35 * $upper}]]
+dict set sites front   [list [expr {$die_width / 6}] $centre]
 dict set sites set0    [list [expr {$buffer_centre - 8}] [expr {$block_top + $macro_halo + 3}]]
 dict set sites set1    [list [expr {$buffer_centre + 8}] [expr {$block_top + $macro_halo + 3}]]
-dict set sites egress  [list [expr {$die_width - 12}] [expr {0.5 * $keepout_y0}]]
-dict set sites log     [list [expr {$column_x + $channel_width + 8}] [expr {$block_top + $macro_halo + 3}]]
-dict set sites ungated [list [expr {0.40 * $die_width}] [expr {$block_top + 0.40 * $upper}]]
+dict set sites egress  [list [expr {$block_east - 10}] [expr {$block_top + 0.45 * ($keepout_y0 - $block_top)}]]
+dict set sites log     [list [expr {$header_x - 8}] [expr {$header_y + 0.5 * [macro_height $header]}]]
+dict set sites ungated [list [expr {0.50 * $die_width}] $centre]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set column [expr {$lane % $lane_columns}]
   set row [expr {$lane / $lane_columns}]
-  set x [expr {(0.43 + 0.31 * ($column + 0.5) / $lane_columns) * $die_width}]
+  set x [expr {$block_west + $lane_span * ($column + 0.5) / $lane_columns}]
   dict set sites lane$lane [list $x [expr {$block_top + (0.25 + 0.40 * $row) * $upper}]]
 }
 

@@ -12,21 +12,20 @@
 set core_utilization   0.48
 set die_aspect         1.6
 set core_margin        1.35
-set thread_count       8
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
-set buffer_block_x     17.0
+set egress_strip       20.0
 set channel_width      18.0
 set buffer_master      fakeram7_64x256
 set header_master      fakeram_256x128
 set info_master        fakeram7_256x32
-set info_keepout_gap   12.0
+set log_pin_gap        4.0
+set info_gap           12.0
 set macro_halo         2.0
 set pin_strap_gap      4.0
-set egress_band        45.0
 
 # ----------------------------------------------------------------------------
 # Keep-out
