@@ -448,7 +448,7 @@ def check(facts, settings, report):
             if label == "front":
                 return x < width / 3 and abs(y - height / 2) <= 0.1 * height
             if label.startswith("lane"):
-                return block[0] - TOLERANCE <= x <= header[0] and y >= block[3]
+                return block[0] - target <= x <= header[0] and y >= block[3]
             if label in ("set0", "set1"):
                 return block[0] <= x <= block[2] and block[3] <= y <= block[3] + 10
             if label == "egress":
