@@ -641,6 +641,34 @@ def spanning_stream(seed):
             for _ in range(rng.randint(1, 3)):
                 stream.add(random_tlp(rng, config, small=True), code=0)
 
+    # starts at slots 18 to 26 of beat 1 with every prefix count and OHC
+    late_slots = range(model.BEAT_DWS + 18, TLP_DWS)
+    for offset in late_slots:
+        for prefix_count in range(5):
+            for ohc in range(8):
+                stream.new_flit()
+                if stream.length % TLP_DWS > offset:
+                    stream.pad()
+                fill_exact(stream, rng, config, offset - stream.length % TLP_DWS)
+                name = rng.choice(("MRd32", "MRd64", "MWr32", "MWr64", "CplD", "MsgD"))
+                length = rng.randint(1, 24)
+                locals_first = rng.randint(0, prefix_count)
+                stream.add(build_tlp(rng, name, length=length, address=rng.randint(0, 1024 - length),
+                                     tc=rng.choice(config.mapped), ohc=ohc, first_be=0xF,
+                                     last_be=0 if length == 1 else 0xF, ts=rng.choice((0, 0, 2)),
+                                     prefixes="L" * locals_first + "E" * (prefix_count - locals_first)),
+                           code=0)
+
+    # 4 KB writes from each of those slots, every other one over a 4 KB boundary
+    for offset in late_slots:
+        stream.new_flit()
+        if stream.length % TLP_DWS > offset:
+            stream.pad()
+        fill_exact(stream, rng, config, offset - stream.length % TLP_DWS)
+        over = offset % 2
+        write(0x04 if over else 0, 0, address=over, name="MWr32" if offset % 3 else "MWr64",
+              ohc=offset % 8, prefixes="E" * (offset % 5))
+
     # long writes back to back, dropped ones included
     write(0x04, 0, address=2)
     write(0x08, 128, tc=2)

@@ -419,15 +419,16 @@ class LogTests(unittest.TestCase):
 
 class OverflowTests(unittest.TestCase):
 
-    def test_flit_lost_when_complete(self):
+    def test_flit_lost_at_beat_0(self):
         checker = run([mrd32()])
         data0, data1 = flit_beats(mrd32(MRD32_L1_TC1))
-        checker.beat(1, model.BEAT0_MASK, data0)
-        checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
+        checker.beat(1, model.BEAT0_MASK, data0, hold_full=True)
+        checker.beat(0, model.BEAT1_MASK, data1)
         self.assertEqual(len(checker.egress), 2)
         self.assertEqual(checker.overflow_count, 1)
         self.assertEqual(checker.frame_err_count, 0)
         self.assertEqual(checker.tlp_count, 1)
+        self.assertEqual(checker.reports, [])
         self.assertEqual(checker.read_register(model.REG_STATUS), model.STATUS_OVERFLOW)
 
         run([mrd32(MRD32_L2)], checker=checker)
@@ -435,38 +436,62 @@ class OverflowTests(unittest.TestCase):
         self.assertEqual(checker.egress[2].data, flit_beats(mrd32(MRD32_L2))[0])
         self.assertEqual(marks(checker, 1)["sop"], (0x1, 0))
 
-    def test_full_at_beat_0_only(self):
+    def test_full_at_beat_1_has_no_effect(self):
         checker = model.TlpChecker()
         data0, data1 = flit_beats(mrd32())
-        checker.beat(1, model.BEAT0_MASK, data0, hold_full=True)
-        checker.beat(0, model.BEAT1_MASK, data1)
+        checker.beat(1, model.BEAT0_MASK, data0)
+        checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
         self.assertEqual([beat.data for beat in checker.egress], [data0, data1])
         self.assertEqual(checker.overflow_count, 0)
         self.assertEqual(checker.read_register(model.REG_STATUS), 0)
 
-    def test_beats_that_complete_nothing(self):
+    def test_discarding_start_frees_its_place(self):
         checker = model.TlpChecker()
         data0, data1 = flit_beats(mrd32())
-        checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
         checker.beat(1, model.BEAT0_MASK, 0x5A5A)
         checker.beat(1, model.BEAT0_MASK, data0, hold_full=True)
         checker.beat(0, model.BEAT1_MASK, data1)
-        self.assertEqual((checker.overflow_count, checker.frame_err_count), (0, 2))
+        self.assertEqual((checker.overflow_count, checker.frame_err_count), (0, 1))
         self.assertEqual([beat.data for beat in checker.egress], [data0, data1])
 
-    def test_bad_mask_lost_when_complete(self):
+    def test_start_after_refused_beat_0(self):
         checker = model.TlpChecker()
         data0, data1 = flit_beats(mrd32())
-        checker.beat(1, model.BEAT1_MASK, data0)
+        lost0, _ = flit_beats(mrd32(MRD32_L1_TC1))
+        checker.beat(1, model.BEAT0_MASK, lost0, hold_full=True)
+        checker.beat(1, model.BEAT0_MASK, 0x5A5A, hold_full=True)
+        self.assertEqual((checker.overflow_count, checker.frame_err_count), (2, 1))
+        checker.beat(1, model.BEAT0_MASK, data0)
+        checker.beat(0, model.BEAT1_MASK, data1)
+        self.assertEqual((checker.overflow_count, checker.frame_err_count), (2, 2))
+        self.assertEqual([beat.data for beat in checker.egress], [data0, data1])
+        self.assertEqual(checker.reports, [])
+
+    def test_beats_around_a_refused_flit(self):
+        checker = model.TlpChecker()
+        data0, data1 = flit_beats(mrd32())
         checker.beat(0, model.BEAT1_MASK, data1, hold_full=True)
+        checker.beat(1, model.BEAT0_MASK, 0x5A5A, hold_full=True)
+        checker.beat(0, model.BEAT1_MASK, 0xA5A5)
+        checker.beat(0, model.BEAT1_MASK, 0xA5A5)
+        self.assertEqual((checker.overflow_count, checker.frame_err_count), (1, 2))
+        checker.beat(1, model.BEAT0_MASK, data0)
+        checker.beat(0, model.BEAT1_MASK, data1)
+        self.assertEqual([beat.data for beat in checker.egress], [data0, data1])
+
+    def test_bad_mask_of_refused_flit(self):
+        checker = model.TlpChecker()
+        data0, data1 = flit_beats(mrd32())
+        checker.beat(1, model.BEAT1_MASK, data0, hold_full=True)
+        checker.beat(0, model.BEAT1_MASK, data1)
         self.assertEqual((checker.overflow_count, checker.frame_err_count), (1, 1))
         self.assertEqual(checker.egress, [])
 
     def test_counter_and_status_clear(self):
         checker = model.TlpChecker()
         for _ in range(3):
-            checker.beat(1, model.BEAT0_MASK, 0)
-            checker.beat(0, model.BEAT1_MASK, 0, hold_full=True)
+            checker.beat(1, model.BEAT0_MASK, 0, hold_full=True)
+            checker.beat(0, model.BEAT1_MASK, 0)
         self.assertEqual(checker.read_register(model.REG_OVERFLOW), 3)
         checker.write_register(model.REG_OVERFLOW, 0xFFFFFFFF)
         self.assertEqual(checker.read_register(model.REG_OVERFLOW), 0)
@@ -494,6 +519,17 @@ class LaneTests(unittest.TestCase):
             self.assertRaises(RuntimeError, model.package_lanes, path)
             path.write_text(re.sub(pattern, r"\g<1>", text))
             self.assertRaises(RuntimeError, model.package_lanes, path)
+
+    def test_lanes_of_eight_drops(self):
+        flit = []
+        for index in range(8):
+            flit += mrd32(MRD32_L1_TC1)
+        checker = run([flit])
+        lanes = [index % model.LANES for index in range(8)]
+        self.assertEqual([report.lane for report in checker.reports], lanes)
+        self.assertEqual([checker.log[entry][4] >> 5 & 0x7 for entry in range(8)], lanes)
+        if model.LANES == 4:
+            self.assertEqual(lanes, [0, 1, 2, 3, 0, 1, 2, 3])
 
     def test_drop_queue(self):
         self.assertEqual(model.drop_queue([4, 4, 4, 4, 3]), [4, 4, 2, 1, 1])

@@ -349,7 +349,7 @@ class TlpChecker:
     and read_register().  Egress beats, drop records and error reports are
     appended to lists in the order in which the block produces them.  The
     drop queue is taken never to overflow, because that depends on timing.
-    The hold buffer is full only where the caller says so at a beat 1.
+    The hold buffer is full only where the caller says so at a beat 0.
     TIMESTAMP and BACKLOG read 0.
     """
 
@@ -380,6 +380,7 @@ class TlpChecker:
         self.log_rd = 0
 
         self.waiting_beat0 = None
+        self.refused_beat0 = None
         self.flits = []
         self.stream = []
         self.tlps = []
@@ -458,31 +459,48 @@ class TlpChecker:
     def beat(self, flit_start, mask, data, hold_full=False):
         """One ingress beat.
 
-        hold_full marks a beat taken while the hold buffer holds 64 flits.
-        A flit that the beat completes is then discarded, and on any other
-        beat the mark has no effect.
+        hold_full marks a beat 0 taken while the hold buffer holds 64 flits,
+        counting the place of a waiting beat 0. That flit is discarded with
+        its beat 1. A start that discards a waiting beat 0 frees its place
+        first, so the mark has no effect there, nor on any beat 1.
         """
-        if self.waiting_beat0 is None:
+        expecting_beat1 = self.waiting_beat0 is not None or self.refused_beat0 is not None
+        if not expecting_beat1:
             if not flit_start:
                 self._frame_error()
                 return
-            self.waiting_beat0 = (mask, data)
+            self._take_beat0(mask, data, hold_full)
             return
 
         if flit_start:
             self._frame_error()
-            self.waiting_beat0 = (mask, data)
+            if self.waiting_beat0 is not None:
+                hold_full = False
+            self._take_beat0(mask, data, hold_full)
+            return
+
+        if self.refused_beat0 is not None:
+            mask0 = self.refused_beat0
+            self.refused_beat0 = None
+            if mask0 != BEAT0_MASK or mask != BEAT1_MASK:
+                self._frame_error()
             return
 
         mask0, data0 = self.waiting_beat0
         self.waiting_beat0 = None
         if mask0 != BEAT0_MASK or mask != BEAT1_MASK:
             self._frame_error()
+        self._accept_flit(data0, data)
+
+    def _take_beat0(self, mask, data, hold_full):
+        self.waiting_beat0 = None
+        self.refused_beat0 = None
         if hold_full:
             self.overflow_count += 1
             self.status_sticky |= STATUS_OVERFLOW
+            self.refused_beat0 = mask
             return
-        self._accept_flit(data0, data)
+        self.waiting_beat0 = (mask, data)
 
     def flit(self, data0, data1):
         self.beat(1, BEAT0_MASK, data0)

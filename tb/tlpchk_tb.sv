@@ -18,15 +18,14 @@ module tlpchk_tb;
   localparam int LOG_ENTRIES    = 256;
   localparam int LANES          = tlpchk_pkg::LANES;
   localparam int LATENCY_LIMIT  = 14;
-  localparam int LATENCY_CYCLES = 12;
-  localparam int LATENCY_BEHIND = 15;
+  localparam int LATENCY_CYCLES = 11;
   localparam int LIMIT_STARTS   = 4;
   localparam int STALL_BEATS    = 96;
-  localparam int BEAT_CREDITS   = 110;
+  localparam int BEAT_CREDITS   = 106;
   localparam int HEADER_CREDITS = 128;
   localparam int HOLD_FLITS     = 64;
-  localparam int PIPE_FLITS     = 7;
-  localparam int HOLD_CAPACITY  = HOLD_FLITS + PIPE_FLITS;
+  localparam int PASSED_FLITS   = 4;
+  localparam int FRONT_FLITS    = 4;
   localparam int CREDIT_FLITS   = BEAT_CREDITS / 2;
   localparam int DRAIN_CYCLES   = 4000;
   localparam int PRINT_LIMIT    = 25;
@@ -74,6 +73,7 @@ module tlpchk_tb;
   localparam int GAPS_RANDOM   = 1;
   localparam int GAPS_LINE     = 2;
   localparam int GAPS_ISOLATED = 3;
+  localparam int GAPS_SPLIT    = 4;
 
   localparam logic [127:0] MASK_BEAT0 = {128{1'b1}};
   localparam logic [127:0] MASK_BEAT1 = {20'h0, {108{1'b1}}};
@@ -214,6 +214,8 @@ module tlpchk_tb;
   int            out_cycle     [MAX_BEATS];
   bit            in_tlp_after  [MAX_BEATS];
   int            flit_starts   [MAX_FLITS];
+  int            beat_starts   [MAX_BEATS];
+  int            rule_out      [MAX_BEATS];
   bit            flit_late     [MAX_FLITS];
   bit            flit_wait     [MAX_FLITS];
   bit            flit_isolated [MAX_FLITS];
@@ -289,6 +291,12 @@ module tlpchk_tb;
   bit            stall_on_beat   = 1'b0;
   int            stall_position  = 0;
   bit            stall_seen [3][2];
+  bit            line_stalls     = 1'b0;
+  bit            line_seen [2][2];
+  int            line_gaps       = 0;
+  int            after_left      = 0;
+  int            after_length    = 0;
+  int            after_position  = 0;
   bit            latency_on      = 1'b0;
   bit            latency_checked = 1'b0;
   bit            r5_on           = 1'b0;
@@ -430,6 +438,48 @@ module tlpchk_tb;
     return "no difference";
   endfunction
 
+  // Judging cycles of a beat, one for each group of LANES starts
+  function automatic int beat_groups(int beat);
+    return (beat_starts[beat] > LANES) ? (beat_starts[beat] + LANES - 1) / LANES : 1;
+  endfunction
+
+  // Egress cycles that the latency rule gives to the flits first to last,
+  // presented back to back behind an idle block with eg_ready high. Each
+  // beat takes one judging cycle for each group of LANES starts, not before
+  // the cycle in which it is presented, after every group of the beats ahead
+  // of it, and a beat 0 not before the cycle before its beat 1. A flit leaves
+  // LATENCY_CYCLES after the cycle before its last group, one beat a cycle.
+  function automatic void rule_egress(int first, int last);
+    int judged = -1000;
+    int sent   = -1000;
+    int start;
+    for (int flit = first; flit <= last; flit++) begin
+      for (int beat = 2 * flit; beat <= 2 * flit + 1; beat++) begin
+        start = pres_cycle[beat];
+        if (beat % 2 == 0 && pres_cycle[beat + 1] - 1 > start) start = pres_cycle[beat + 1] - 1;
+        if (judged + 1 > start) start = judged + 1;
+        judged = start + beat_groups(beat) - 1;
+      end
+      rule_out[2 * flit] = judged - 1 + LATENCY_CYCLES;
+      if (rule_out[2 * flit] <= sent) rule_out[2 * flit] = sent + 1;
+      rule_out[2 * flit + 1] = rule_out[2 * flit] + 1;
+      sent = rule_out[2 * flit + 1];
+    end
+  endfunction
+
+  // Leaving earlier than the rule is counted but harmless
+  function automatic void check_rule_egress(int first, int last, string what);
+    rule_egress(first, last);
+    for (int beat = 2 * first; beat <= 2 * last + 1; beat++) begin
+      if (out_cycle[beat] >= 0 && out_cycle[beat] < rule_out[beat]) early_beats = early_beats + 1;
+      if (out_cycle[beat] < 0 || out_cycle[beat] > rule_out[beat]) begin
+        fail($sformatf("%s: flit %0d beat %0d with %0d and %0d starts in its beats left %0d cycles after it was presented, expected %0d (section 6.3)",
+                       what, beat / 2, beat % 2, beat_starts[beat - beat % 2], beat_starts[beat - beat % 2 + 1],
+                       out_cycle[beat] - pres_cycle[beat], rule_out[beat] - pres_cycle[beat]));
+      end
+    end
+  endfunction
+
   function automatic void take_egress(logic [1151:0] actual);
     int k = out_count;
     int raw;
@@ -457,19 +507,21 @@ module tlpchk_tb;
     if (latency_checked && raw > LATENCY_LIMIT) begin
       fail($sformatf("egress beat %0d took %0d cycles, above %0d", k, raw, LATENCY_LIMIT));
     end
-    // An isolated flit that waits for no later flit, behind no held flit and
-    // with eg_ready high, leaves 12 cycles after each beat, and one cycle
-    // later for each further group of LANES TLPs. Leaving earlier is counted
-    // but harmless.
+    // An isolated flit with back-to-back beats that waits for no later flit,
+    // behind no held flit and with eg_ready high, leaves 11 cycles after each
+    // beat, and one cycle later for each further group of LANES starts in
+    // each of its beats. Leaving earlier is counted but harmless.
+    first = 2 * (k / 2);
     if (flit_isolated[k / 2] && ready_mode == READY_HIGH && !flit_wait[k / 2] && (k < 2 || !flit_wait[k / 2 - 1])
-        && (group_latency || flit_starts[k / 2] <= LANES)) begin
-      effective = LATENCY_CYCLES + ((flit_starts[k / 2] > LANES) ? (flit_starts[k / 2] - 1) / LANES : 0);
+        && pres_cycle[first + 1] == pres_cycle[first] + 1
+        && (group_latency || (beat_starts[first] <= LANES && beat_starts[first + 1] <= LANES))) begin
+      effective = LATENCY_CYCLES + beat_groups(first) - 1 + beat_groups(first + 1) - 1;
       exact_checked = exact_checked + 1;
       if (raw < effective) early_beats = early_beats + 1;
       if (raw > effective) begin
         late_beats = late_beats + 1;
-        fail($sformatf("isolated flit %0d beat %0d with %0d starts left %0d cycles after it was presented, expected %0d",
-                       k / 2, k % 2, flit_starts[k / 2], raw, effective));
+        fail($sformatf("isolated flit %0d beat %0d with %0d and %0d starts in its beats left %0d cycles after it was presented, expected %0d",
+                       k / 2, k % 2, beat_starts[first], beat_starts[first + 1], raw, effective));
       end
     end
     if (r5_on && !flit_late[k / 2]) begin
@@ -540,18 +592,36 @@ module tlpchk_tb;
         if (eg_valid && eg_ready) take_egress(egress_now);
         if (err_valid) take_error();
 
-        // Stall coverage by length and by the beat held
+        // Stall coverage by length and by the beat held. At the line rate a
+        // stall of one or two cycles must be followed by a beat a cycle.
         if (!eg_ready) begin
           if (stall_length == 0) begin
             stall_on_beat  = eg_valid;
             stall_position = out_count % 2;
+            after_left     = 0;
           end
           stall_length = stall_length + 1;
         end else begin
           if (stall_length > 0 && stall_on_beat) begin
             stall_seen[(stall_length > 2) ? 2 : stall_length - 1][stall_position] = 1'b1;
+            if (line_stalls && stall_length <= 2) begin
+              after_left     = 4;
+              after_length   = stall_length;
+              after_position = stall_position;
+            end
           end
           stall_length = 0;
+          if (after_left > 0) begin
+            if (eg_valid) begin
+              after_left = after_left - 1;
+              if (after_left == 0) line_seen[after_length - 1][after_position] = 1'b1;
+            end else begin
+              fail($sformatf("no egress beat %0d cycles after a %0d-cycle stall on beat %0d at the line rate",
+                             4 - after_left, after_length, after_position));
+              line_gaps  = line_gaps + 1;
+              after_left = 0;
+            end
+          end
         end
         egress_held = eg_valid && !eg_ready;
         egress_last = egress_now;
@@ -869,7 +939,8 @@ module tlpchk_tb;
       fail("expected egress array full");
       return;
     end
-    exp_beat[exp_count] = beat;
+    exp_beat[exp_count]    = beat;
+    beat_starts[exp_count] = ones(beat[1119:1088]);
     for (int dw = 0; dw < 32; dw++) begin
       if (beat[1088 + dw]) stream_in_tlp = 1'b1;
       if (beat[1056 + dw]) stream_in_tlp = 1'b0;
@@ -951,13 +1022,15 @@ module tlpchk_tb;
     return !open && case_egress[2 * flit + 1][1088 + 16 +: 11] == 0;
   endfunction
 
-  // Line rate is 8 flits in 17 cycles, so one idle cycle ahead of every eighth flit
+  // Line rate is 8 flits in 17 cycles, so one idle cycle ahead of beat 0, or
+  // of beat 1, of every eighth flit
   function automatic int gap_before(int policy, int beat);
     if (policy == GAPS_RANDOM) begin
       if (beat % 2 == 0) return (random_below(2) == 0) ? 0 : 1 + random_below(5);
       return (random_below(5) == 0) ? 1 + random_below(3) : 0;
     end
     if (policy == GAPS_LINE) return (beat % 16 == 0 && beat > 0) ? 1 : 0;
+    if (policy == GAPS_SPLIT) return (beat % 16 == 1 && beat > 1) ? 1 : 0;
     if (policy == GAPS_ISOLATED) return (beat % 2 == 0) ? ISOLATION_GAP : 0;
     return 0;
   endfunction
@@ -1102,6 +1175,69 @@ module tlpchk_tb;
     append_built_flit(gap);
     if (records && code != 0) begin
       for (int tlp = 0; tlp < count; tlp++) add_expected_record(code, 3'(tlp % LANES), mrd_record(tlp, serial, tc, code), 1'b1);
+    end
+  endfunction
+
+  // Flit of count TLPs that each fail one rule, in turn the TC map, the 4 KB
+  // boundary, the byte enables and the prefix order, from rule first on
+  function automatic void append_rule_flit(int count, int serial, int first, int gap);
+    logic [31:0]  dws [5];
+    logic [4:0]   code;
+    logic [4:0]   codes [8];
+    logic [159:0] records [8];
+    int           kind;
+    int           size;
+    int           prefix;
+    int           fill = 0;
+    for (int dw = 0; dw < 64; dw++) flit_dw[dw] = '0;
+    for (int dw = 59; dw < 64; dw++) flit_dw[dw] = {8'hF0 + 8'(dw), 24'(serial)};
+    flit_sop  = '0;
+    flit_eop  = '0;
+    flit_drop = '0;
+    for (int tlp = 0; tlp < count; tlp++) begin
+      kind   = (first + tlp) % 4;
+      prefix = (kind == 3) ? 2 : 0;
+      size   = (kind == 2) ? 4 : 3;
+      if (kind == 3) begin
+        dws[0] = {8'(serial), 8'(tlp), 8'h00, 8'h91};
+        dws[1] = {8'(serial), 8'(tlp), 8'h00, 8'h82};
+      end
+      dws[prefix]     = {(kind == 1 || kind == 2) ? 8'h02 : 8'h01, 8'h00, (kind == 0) ? 3'd7 : 3'd0,
+                         (kind == 2) ? 5'h01 : 5'h00, 8'h03};
+      dws[prefix + 1] = {8'(tlp), 8'hC5, 8'(serial), 8'h5B};
+      dws[prefix + 2] = (kind == 1) ? {8'hFC, 8'h1F, 8'(serial), 8'h80 | 8'(tlp)} : {8'h00, 8'h10, 8'(serial), 8'h80 | 8'(tlp)};
+      if (kind == 2) dws[3] = {8'hF0, 8'h00, 8'(serial), 8'(tlp)};
+      case (kind)
+        0:       code = cfg_tc_map[7] ? 5'h00 : 5'h08;
+        1:       code = 5'h04;
+        2:       code = 5'h02;
+        default: code = 5'h10;
+      endcase
+      code = code & cfg_ctrl[4:0];
+      for (int dw = 0; dw < prefix + size; dw++) begin
+        flit_dw[fill + dw]   = dws[dw];
+        flit_drop[fill + dw] = (code != 0);
+      end
+      flit_sop[fill]                     = 1'b1;
+      flit_eop[fill + prefix + size - 1] = 1'b1;
+      codes[tlp]   = code;
+      records[tlp] = {16'h0, 5'h0, 3'(prefix), 3'(tlp % LANES), code, 32'h0, dws[prefix + 2], dws[prefix + 1], dws[prefix]};
+      fill = fill + prefix + size;
+    end
+    append_built_flit(gap);
+    for (int tlp = 0; tlp < count; tlp++) begin
+      if (codes[tlp] != 0) add_expected_record(codes[tlp], 3'(tlp % LANES), records[tlp], 1'b1);
+    end
+  endfunction
+
+  // Flits of one to four reads with an idle input cycle ahead of beat split
+  // of every period-th flit, and TC 7 reads in one flit of sixteen
+  function automatic void append_read_flits(int flits, int serial, int period, int split);
+    int first;
+    for (int flit = 0; flit < flits; flit++) begin
+      first = stim_count;
+      append_mrd_flit(1 + (flit * 5) % 4, serial + flit, (flit % 16 == 5) ? 7 : 0, 1'b1);
+      if (flit % period == 0 && flit > 0) stim_gap[first + split] = 1;
     end
   endfunction
 
@@ -1466,6 +1602,81 @@ module tlpchk_tb;
     check_all(name);
   endtask
 
+  // NOP flits against a stalled egress, with ahead flits already held, until
+  // one is refused. No place frees while eg_ready is low, so the first 64
+  // flits are kept, and a later one only while fewer than PASSED_FLITS flits
+  // have been passed on beyond the hold buffer. The refused flit leaves 64
+  // flits held. The caller holds eg_ready low and the credits off. Gives
+  // the flits kept and BACKLOG after the refusal.
+  task automatic fill_hold_buffer(string what, int ahead, output int kept, output int backlog);
+    logic [31:0] data;
+    bit          error;
+    bit          refused = 1'b0;
+    for (int flit = ahead; flit < HOLD_FLITS; flit++) append_nop_flit(0);
+    release_traffic();
+    kept = HOLD_FLITS;
+    for (int probe = 0; probe <= PASSED_FLITS + 1 && !refused; probe++) begin
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (20) @(negedge link_clk);
+      ahb_read(ADDR_OVERFLOW_COUNT, data, error);
+      if (error || (data != model_overflow && data != model_overflow + 1)) begin
+        fail($sformatf("%s: OVERFLOW_COUNT %0d (error %0d) after %0d flits, expected %0d or one more", what, data, error,
+                       kept, model_overflow));
+        break;
+      end
+      if (data == model_overflow + 1) begin
+        if (probe == 0) fail($sformatf("%s: a flit lost among the first %0d against a stalled egress", what, HOLD_FLITS));
+        refused         = 1'b1;
+        kept            = kept - 1;
+        exp_count       = exp_count - 2;
+        flits_presented = flits_presented - 1;
+        model_overflow  = model_overflow + 1;
+        sticky_overflow = 1'b1;
+      end else if (probe <= PASSED_FLITS) begin
+        append_nop_flit(0);
+        kept = kept + 1;
+        release_traffic();
+      end
+    end
+    if (!refused) fail($sformatf("%s: no flit refused after %0d flits against a stalled egress (section 6.4)", what, kept));
+    ahb_read(ADDR_BACKLOG, data, error);
+    backlog = int'(data);
+    $display("%s: %0d flits kept against a stalled egress, BACKLOG %0d with 64 held", what, kept, backlog);
+    if (error || backlog > HOLD_FLITS || backlog < HOLD_FLITS - FRONT_FLITS) begin
+      fail($sformatf("%s: BACKLOG %0d (error %0d) with 64 flits held, expected %0d to %0d", what, backlog, error,
+                     HOLD_FLITS - FRONT_FLITS, HOLD_FLITS));
+    end
+  endtask
+
+  // eg_ready high for count cycles, then low
+  task automatic ready_pulse(int count);
+    sched_level[0]  = 1'b1;
+    sched_length[0] = count;
+    sched_level[1]  = 1'b0;
+    sched_length[1] = 1_000_000;
+    sched_count     = 2;
+    sched_pos       = 0;
+    sched_used      = 0;
+    ready_mode      = READY_SCHEDULE;
+  endtask
+
+  // eg_ready low for count cycles, then high
+  task automatic ready_stall(int count);
+    sched_level[0]  = 1'b0;
+    sched_length[0] = count;
+    sched_level[1]  = 1'b1;
+    sched_length[1] = 1_000_000;
+    sched_count     = 2;
+    sched_pos       = 0;
+    sched_used      = 0;
+    ready_mode      = READY_SCHEDULE;
+  endtask
+
+  // Log emptied by software, so that a long run never fills it
+  task automatic empty_log(string what);
+    check_write(ADDR_LOG_RD, 32'(log_wr), {what, ": LOG_RD to LOG_WR"});
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1476,10 +1687,32 @@ module tlpchk_tb;
     int last;
     int flits;
     int millicycles;
-    int turns = 0;
+    int turns   = 0;
+    int reads   = 0;
+    int backlog = 0;
+    logic [31:0] data;
+    bit          error;
     latency_on      = 1'b1;
     latency_checked = 1'b1;
-    run_case("workload", GAPS_NONE);
+
+    // R58: beats of at most four starts at full input rate never wait in
+    // the hold buffer, so BACKLOG reads 0 throughout
+    load_case("workload");
+    start_run(1'b0, case_meta[4], case_meta[5]);
+    append_case(0, int'(case_meta[0]), GAPS_NONE);
+    release_traffic();
+    while (stim_pos < stim_limit) begin
+      ahb_read(ADDR_BACKLOG, data, error);
+      reads++;
+      if (error || data != 0) begin
+        fail($sformatf("workload: BACKLOG %0d (error %0d) at beat %0d of back-to-back flits (section 6.3)", data, error, stim_pos));
+        if (int'(data) > backlog) backlog = int'(data);
+      end
+    end
+    check_all("workload");
+    check_read(ADDR_BACKLOG, 32'h0, "workload: BACKLOG at the end");
+    check_read(ADDR_OVERFLOW_COUNT, 32'h0, "workload: OVERFLOW_COUNT at the end");
+    $display("workload: BACKLOG read %0d times during the traffic, up to %0d", reads, backlog);
     flits = exp_count / 2;
     first = 20;
     last  = flits - 20;
@@ -1654,7 +1887,8 @@ module tlpchk_tb;
   endfunction
 
   // eg_ready low for one and two cycles on either beat, stalls up to and past
-  // 96 beats, then releases between the beats of a flit
+  // 96 beats, releases between the beats of a flit, short stalls and
+  // backlogs at the line rate, then a new start with 64 flits held
   task automatic run_stalls();
     int count = 0;
     int stall_beat;
@@ -1663,6 +1897,12 @@ module tlpchk_tb;
     int position;
     int held_variants  = 0;
     int empty_variants = 0;
+    int credit_backlog;
+    int kept;
+    int backlog;
+    int drained;
+    int half_beats;
+    string seen;
     logic [31:0] data;
     bit          error;
     for (int step = 0; step < 20; step++) begin
@@ -1715,7 +1955,7 @@ module tlpchk_tb;
     $display("stalls: at most %0d beats arrived in one stall", max_stall_arrivals);
     if (max_stall_arrivals < STALL_BEATS) fail($sformatf("stalls: at most %0d beats arrived in a stall, short of %0d", max_stall_arrivals, STALL_BEATS));
 
-    // Credit bound: 55 flits outstanding behind a stalled egress, none lost
+    // Credit bound: 53 flits outstanding behind a stalled egress, none lost
     ready_mode      = READY_LOW;
     stall_rule      = 1'b0;
     max_outstanding = 0;
@@ -1733,8 +1973,15 @@ module tlpchk_tb;
     if (flits_presented - first_flits != CREDIT_FLITS) begin
       fail($sformatf("stalls: %0d flits presented against %0d credits", flits_presented - first_flits, CREDIT_FLITS));
     end
-    check_read(ADDR_BACKLOG, CREDIT_FLITS - PIPE_FLITS, "stalls: BACKLOG with 55 flits outstanding");
-    check_read(ADDR_OVERFLOW_COUNT, 32'h0, "stalls: OVERFLOW_COUNT with 55 flits outstanding");
+    // Up to PASSED_FLITS flits lie beyond the hold buffer and FRONT_FLITS
+    // in the front, and the rest have a beat waiting
+    ahb_read(ADDR_BACKLOG, data, error);
+    credit_backlog = int'(data);
+    if (error || credit_backlog > CREDIT_FLITS - 1 || credit_backlog < CREDIT_FLITS - PASSED_FLITS - FRONT_FLITS) begin
+      fail($sformatf("stalls: BACKLOG %0d (error %0d) with %0d flits outstanding, expected %0d to %0d", credit_backlog, error,
+                     CREDIT_FLITS, CREDIT_FLITS - PASSED_FLITS - FRONT_FLITS, CREDIT_FLITS - 1));
+    end
+    check_read(ADDR_OVERFLOW_COUNT, 32'h0, "stalls: OVERFLOW_COUNT with 53 flits outstanding");
     ready_mode = READY_RANDOM;
     ready_pct  = 60;
     check_all("stalls at the credit bound");
@@ -1774,6 +2021,132 @@ module tlpchk_tb;
     end
     release_traffic();
     check_all("stalls release between beats");
+
+    // R57: eg_ready low for one and two cycles on either beat at the line
+    // rate, each followed by a beat a cycle
+    clear_traffic();
+    empty_log("stalls");
+    append_read_flits(200, 1000, 8, 0);
+    count = 0;
+    for (int step = 0; step < 32; step++) begin
+      sched_level[count] = 1'b1; sched_length[count] = 6 + step % 5; count++;
+      sched_level[count] = 1'b0; sched_length[count] = 1 + step % 2; count++;
+    end
+    sched_level[count]  = 1'b1;
+    sched_length[count] = 1_000_000;
+    count++;
+    for (int length = 0; length < 2; length++) begin
+      for (int position = 0; position < 2; position++) line_seen[length][position] = 1'b0;
+    end
+    line_gaps   = 0;
+    sched_count = count;
+    sched_pos   = 0;
+    sched_used  = 0;
+    ready_mode  = READY_SCHEDULE;
+    line_stalls = 1'b1;
+    release_traffic();
+    check_all("stalls short stalls at the line rate");
+    line_stalls = 1'b0;
+    ready_mode  = READY_HIGH;
+    for (int length = 0; length < 2; length++) begin
+      for (int position = 0; position < 2; position++) begin
+        if (!line_seen[length][position]) begin
+          fail($sformatf("stalls: no %0d-cycle stall on beat %0d at the line rate followed by four beats in four cycles", length + 1, position));
+        end
+      end
+    end
+
+    // R53: stalls of one to six cycles on either beat, with an idle input
+    // cycle ahead of beat 0, then of beat 1, of every second flit, so that
+    // backlogs of a few beats end in each write phase
+    for (int split = 0; split < 2; split++) begin
+      clear_traffic();
+      empty_log("stalls");
+      append_read_flits(360, 2000 + 400 * split, 2, split);
+      release_traffic();
+      seen = "";
+      for (int length = 1; length <= 6; length++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          while (out_count % 2 != parity && out_count < exp_count) @(negedge link_clk);
+          ready_stall(length);
+          repeat (length + 6) @(negedge link_clk);
+          ahb_read(ADDR_BACKLOG, data, error);
+          if (error) fail("stalls: BACKLOG read answered ERROR");
+          seen = {seen, $sformatf(" %0d", data)};
+          repeat (10 * length + 20) @(negedge link_clk);
+        end
+      end
+      if (stim_pos >= stim_limit) fail($sformatf("stalls: traffic with idle cycles ahead of beat %0d ended before the last stall", split));
+      check_all($sformatf("stalls short backlogs, idle cycles ahead of beat %0d", split));
+      $display("stalls: BACKLOG after stalls of 1 to 6 cycles, idle cycles ahead of beat %0d:%s", split, seen);
+    end
+
+    // R51: a 20-cycle stall at the line rate after flit 20 of each half of
+    // the workload case, with the idle input cycle ahead of beat 0 in the
+    // first half and ahead of beat 1 in the second
+    clear_traffic();
+    empty_log("stalls");
+    load_case("workload");
+    half_beats = int'(case_meta[0]) / 2;
+    append_case(0, half_beats, GAPS_LINE);
+    append_case(half_beats, half_beats, GAPS_SPLIT);
+    release_traffic();
+    for (int half = 0; half < 2; half++) begin
+      while (stim_pos < half_beats * half + 40) @(negedge link_clk);
+      ready_stall(20);
+      backlog = 0;
+      drained = -1;
+      while (stim_pos < half_beats * (half + 1) && stim_pos < stim_limit) begin
+        ahb_read(ADDR_BACKLOG, data, error);
+        if (error) fail("stalls: BACKLOG read answered ERROR");
+        if (int'(data) > backlog) backlog = int'(data);
+        if (backlog > 0 && data == 0 && drained < 0) drained = stim_pos - half_beats * half;
+      end
+      $display("stalls: 20-cycle stall at the line rate, idle cycles ahead of beat %0d, BACKLOG up to %0d, 0 again at beat %0d",
+               half, backlog, drained);
+      if (backlog == 0) fail($sformatf("stalls: no BACKLOG after a 20-cycle stall, idle cycles ahead of beat %0d", half));
+      if (drained < 0) fail($sformatf("stalls: BACKLOG did not return to 0 at the line rate, idle cycles ahead of beat %0d", half));
+    end
+    check_all("stalls 20-cycle stalls at the line rate");
+
+    // R59: with 64 flits held and one flit out, a lone beat 0 takes the
+    // freed place, and a new start that discards it takes that place again.
+    // This assumes that once two beats leave, the block passes two more on
+    // beyond the hold buffer in stream order, one of them a beat 1.
+    clear_traffic();
+    ready_mode = READY_LOW;
+    credit_off = 1'b1;
+    repeat (4) @(negedge link_clk);
+    fill_hold_buffer("stalls", 0, kept, backlog);
+    if (kept - backlog != CREDIT_FLITS - credit_backlog) begin
+      fail($sformatf("stalls: %0d flits kept and BACKLOG %0d with 64 held, but BACKLOG %0d with %0d outstanding", kept, backlog,
+                     credit_backlog, CREDIT_FLITS));
+    end
+    first_out = out_count;
+    ready_pulse(2);
+    repeat (40) @(negedge link_clk);
+    if (out_count != first_out + 2) fail($sformatf("stalls: %0d beats left in two cycles of eg_ready, expected 2", out_count - first_out));
+    position = stim_count;
+    add_stim({1'b1, MASK_BEAT0, {32{32'hBAD0_5900}}}, -1, 0);
+    append_nop_flit(0);
+    append_lost_nop_flit(0);
+    stim_limit = position + 1;
+    repeat (20) @(negedge link_clk);
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "stalls: OVERFLOW_COUNT after a lone beat 0 with 63 flits held");
+    stim_limit = position + 3;
+    repeat (20) @(negedge link_clk);
+    model_frame  = model_frame + 1;
+    sticky_frame = 1'b1;
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "stalls: OVERFLOW_COUNT after a start that discarded a waiting beat 0 with 64 flits held (section 6.4)");
+    check_read(ADDR_FRAME_ERR_COUNT, model_frame, "stalls: FRAME_ERR_COUNT after a start that discarded a waiting beat 0");
+    check_read(ADDR_BACKLOG, backlog, "stalls: BACKLOG with 64 flits held again");
+    stim_limit = position + 5;
+    repeat (20) @(negedge link_clk);
+    model_overflow = model_overflow + 1;
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "stalls: OVERFLOW_COUNT after the next flit, 64 held");
+    ready_mode = READY_HIGH;
+    credit_off = 1'b0;
+    check_all("stalls start with 64 flits held");
   endtask
 
   // Case beats up to meta word 9 leave egress with the stream inside a TLP.
@@ -2110,6 +2483,8 @@ module tlpchk_tb;
     string       kept_list;
     int          overflow_first;
     int          overflow_out;
+    int          overflow_kept;
+    int          overflow_backlog;
 
     load_case("logfull");
     start_run(1'b1, 0, 0);
@@ -2327,7 +2702,8 @@ module tlpchk_tb;
     check_counters("ahb after nineteen drops");
     check_log("ahb after nineteen drops");
 
-    // Hold-buffer overflow: ninety flits against a stalled egress
+    // Hold-buffer overflow: the hold buffer filled against a stalled egress,
+    // then twenty flits more, all refused
     reset_request_len = 20;
     reset_request     = 1'b1;
     while (link_reset_edges == 0) @(posedge link_clk);
@@ -2335,57 +2711,49 @@ module tlpchk_tb;
     clear_link_model();
     ready_mode = READY_LOW;
     credit_off = 1'b1;
-    for (int flit = 0; flit < 90; flit++) begin
-      if (flit < HOLD_CAPACITY) append_nop_flit(0);
-      else append_lost_nop_flit(0);
-    end
     while (link_reset_edges > 0) @(negedge hclk);
+    fill_hold_buffer("ahb", 0, overflow_kept, overflow_backlog);
+    for (int flit = 0; flit < 20; flit++) append_lost_nop_flit(0);
     release_traffic();
     while (stim_pos < stim_limit) @(posedge link_clk);
     repeat (60) @(posedge link_clk);
-    check_read(ADDR_BACKLOG, 32'd64, "ahb: BACKLOG with the hold buffer full");
-    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY, "ahb: OVERFLOW_COUNT after ninety flits, 71 held");
+    model_overflow = model_overflow + 20;
+    check_read(ADDR_BACKLOG, overflow_backlog, "ahb: BACKLOG with the hold buffer full");
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "ahb: OVERFLOW_COUNT after twenty more flits");
     check_read(ADDR_STATUS, 32'h4, "ahb: STATUS after the overflow");
 
-    // R34: beat 0 taken with 64 flits held and one flit out before its beat
-    // 1. The flit completes with 63 held and is kept, and the flit behind it
-    // completes with 64 held and is discarded.
+    // R34: a beat 0 taken with 64 flits held is refused, even when one flit
+    // leaves before its beat 1, and the flit behind it finds 63 held and is
+    // kept. This assumes that once two beats leave, the block passes two
+    // more on beyond the hold buffer in stream order, one of them a beat 1.
     overflow_first = stim_count;
-    append_nop_flit(0);
     append_lost_nop_flit(0);
+    append_nop_flit(0);
     stim_limit = overflow_first + 1;
     while (stim_pos < stim_limit) @(negedge link_clk);
     repeat (8) @(negedge link_clk);
     overflow_out = out_count;
-    sched_level[0]  = 1'b1;
-    sched_length[0] = 2;
-    sched_level[1]  = 1'b0;
-    sched_length[1] = 1_000_000;
-    sched_count     = 2;
-    sched_pos       = 0;
-    sched_used      = 0;
-    ready_mode      = READY_SCHEDULE;
+    ready_pulse(2);
     repeat (60) @(negedge link_clk);
     if (out_count != overflow_out + 2) fail($sformatf("ahb: %0d beats left in two cycles of eg_ready, expected 2", out_count - overflow_out));
-    check_read(ADDR_BACKLOG, 32'd63, "ahb: BACKLOG after one flit left, beat 1 still to come");
-    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY, "ahb: OVERFLOW_COUNT after a beat 0 taken with 64 flits held (section 6.4)");
+    model_overflow = model_overflow + 1;
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "ahb: OVERFLOW_COUNT after a beat 0 taken with 64 flits held (section 6.4)");
+    check_read(ADDR_BACKLOG, overflow_backlog - 1, "ahb: BACKLOG after one flit left, 63 held");
     stim_limit = overflow_first + 2;
     while (stim_pos < stim_limit) @(negedge link_clk);
     repeat (20) @(negedge link_clk);
-    check_read(ADDR_BACKLOG, 32'd64, "ahb: BACKLOG after a flit completed with 63 held (section 6.4)");
-    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY, "ahb: OVERFLOW_COUNT after a flit completed with 63 held (section 6.4)");
-    check_read(ADDR_FRAME_ERR_COUNT, 32'h0, "ahb: FRAME_ERR_COUNT after the beat 1 of the kept flit (section 3.1)");
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "ahb: OVERFLOW_COUNT after the beat 1 of the refused flit");
+    check_read(ADDR_FRAME_ERR_COUNT, 32'h0, "ahb: FRAME_ERR_COUNT after the beat 1 of the refused flit (section 6.4)");
     release_traffic();
     while (stim_pos < stim_limit) @(negedge link_clk);
     repeat (20) @(negedge link_clk);
-    check_read(ADDR_BACKLOG, 32'd64, "ahb: BACKLOG after the flit behind the kept one");
-    check_read(ADDR_OVERFLOW_COUNT, 90 - HOLD_CAPACITY + 1, "ahb: OVERFLOW_COUNT after a flit completed with 64 held (section 6.4)");
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "ahb: OVERFLOW_COUNT after a beat 0 taken with 63 flits held (section 6.4)");
+    check_read(ADDR_BACKLOG, overflow_backlog, "ahb: BACKLOG with 64 flits held again");
     ready_mode = READY_HIGH;
-    repeat (400) @(posedge link_clk);
-    if (out_count != 2 * (HOLD_CAPACITY + 1)) begin
-      fail($sformatf("ahb: %0d beats left after the overflow, expected %0d", out_count, 2 * (HOLD_CAPACITY + 1)));
+    drain("ahb after the overflow");
+    if (out_count != 2 * (overflow_kept + 1)) begin
+      fail($sformatf("ahb: %0d beats left after the overflow, expected %0d", out_count, 2 * (overflow_kept + 1)));
     end
-    model_overflow  = 90 - HOLD_CAPACITY + 1;
     sticky_overflow = 1'b1;
     check_write(ADDR_STATUS, 32'h0000_0004, "ahb: STATUS clear OVERFLOW");
     check_write(ADDR_OVERFLOW_COUNT, 32'h0, "ahb: clear OVERFLOW_COUNT");
@@ -2394,7 +2762,8 @@ module tlpchk_tb;
   endtask
 
   // Sequence and mask errors injected around the frame case, with idle gaps and
-  // isolated flits, then discarded beats 0 and runs of flit starts
+  // isolated flits, then discarded beats 0, runs of flit starts, starts near
+  // the read-back of a lone beat 0, and stray and refused beats during a stall
   task automatic run_frame();
     int flits;
     int injected   = 0;
@@ -2403,6 +2772,13 @@ module tlpchk_tb;
     int run_start [2];
     int waiting;
     int waiting_out;
+    int ahead;
+    int decoy_pos;
+    int start_out;
+    bit start_before = 1'b0;
+    bit start_after  = 1'b0;
+    int kept;
+    int backlog;
     logic [1152:0] decoy;
     logic [31:0]   data;
     bit            error;
@@ -2554,6 +2930,69 @@ module tlpchk_tb;
     end
     release_traffic();
     check_all("frame runs of starts");
+
+    // R52: eight flits and a lone beat 0 against a stalled egress, so that the
+    // beat 0 waits in the hold buffer behind them. eg_ready then rises, and
+    // the new start that discards the lone beat 0 comes 0 to 23 cycles
+    // later, which covers every cycle from the release until every beat
+    // ahead has left. Whichever cycle the block would read the lone beat 0
+    // back in, a start lies in that cycle and in the next. The lone beat 0
+    // has the TC of its flit inverted, so a verdict from it would differ.
+    clear_traffic();
+    for (int variant = 0; variant < 24; variant++) begin
+      ready_mode = READY_LOW;
+      repeat (2) @(negedge link_clk);
+      for (int flit = 0; flit < 8; flit++) append_mrd_flit(1 + (flit + variant) % 3, 8 * variant + flit, 0, 1'b1);
+      ahead     = exp_count;
+      decoy_pos = stim_count;
+      add_stim('0, -1, 0);
+      append_mrd_flit(2, 200 + variant, 0, 1'b1);
+      stim_beat[decoy_pos]        = stim_beat[decoy_pos + 1];
+      stim_beat[decoy_pos][15:13] = ~stim_beat[decoy_pos][15:13];
+      stim_limit = decoy_pos + 1;
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (20) @(negedge link_clk);
+      ready_mode = READY_HIGH;
+      repeat (variant) @(negedge link_clk);
+      start_out  = out_count;
+      stim_limit = stim_count;
+      if (start_out < ahead - 8) start_before = 1'b1;
+      if (variant == 23 && start_out >= ahead) start_after = 1'b1;
+      model_frame = model_frame + 1;
+      drain("frame start near the read-back of a lone beat 0");
+    end
+    check_counters("frame starts near the read-back of a lone beat 0");
+    check_log("frame starts near the read-back of a lone beat 0");
+    if (!start_before) fail("frame: no new start while more than eight beats ahead of the lone beat 0 were still to leave");
+    if (!start_after) fail("frame: the last new start came before every beat ahead of the lone beat 0 had left");
+
+    // R60: a stray beat 1 with ten flits held, then the hold buffer filled
+    // until a flit is refused, a stray beat 1 and one more refused flit, all
+    // against a stalled egress. Every held flit then leaves unchanged, its
+    // beat 1 numbered in its DLP bytes.
+    clear_traffic();
+    empty_log("frame");
+    ready_mode = READY_LOW;
+    credit_off = 1'b1;
+    repeat (4) @(negedge link_clk);
+    for (int flit = 0; flit < 10; flit++) append_nop_flit(0);
+    add_stim({1'b0, MASK_BEAT1, {32{32'hBAD0_6001}}}, -1, 0);
+    fill_hold_buffer("frame", 10, kept, backlog);
+    add_stim({1'b0, MASK_BEAT1, {32{32'hBAD0_6002}}}, -1, 0);
+    append_lost_nop_flit(0);
+    add_stim({1'b0, MASK_BEAT1, {32{32'hBAD0_6003}}}, -1, 0);
+    release_traffic();
+    while (stim_pos < stim_limit) @(negedge link_clk);
+    repeat (20) @(negedge link_clk);
+    model_frame     = model_frame + 3;
+    model_overflow  = model_overflow + 1;
+    sticky_frame    = 1'b1;
+    check_read(ADDR_OVERFLOW_COUNT, model_overflow, "frame: OVERFLOW_COUNT after two refused flits");
+    check_read(ADDR_FRAME_ERR_COUNT, model_frame, "frame: FRAME_ERR_COUNT after three stray beats 1");
+    check_read(ADDR_BACKLOG, backlog, "frame: BACKLOG after stray and refused beats with 64 flits held");
+    ready_mode = READY_HIGH;
+    credit_off = 1'b0;
+    check_all("frame stray and refused beats during a stall");
   endtask
 
   // Long TLPs and late starts, then flits of many short TLPs at full rate,
@@ -2587,13 +3026,16 @@ module tlpchk_tb;
     check_all("early");
   endtask
 
-  // Isolated flits of more TLPs than lanes leave one cycle later for each
-  // further group of LANES TLPs, and so do the flits behind them
+  // Isolated flits with more starts in a beat than lanes leave one cycle
+  // later for each further group of LANES starts, and so do the flits behind
+  // them
   task automatic run_groups();
     int after_ten;
     int after_six;
+    int after_five;
     int latency_after_ten [2];
     int latency_after_six [2];
+    int latency_after_five [2];
     group_latency = 1'b1;
     load_case("packed");
     start_run(1'b0, case_meta[4], case_meta[5]);
@@ -2605,9 +3047,10 @@ module tlpchk_tb;
     release_traffic();
     check_all("groups dense");
 
-    // Four MRd32 back to back behind ten, then behind three flits of 2 * LANES.
-    // Behind the ten the flit waits for the ten's further groups, so it
-    // leaves above LATENCY_LIMIT, at the 15 cycles that section 6.3 states.
+    // Back-to-back flits behind an idle block, against the latency rule: four
+    // MRd32 behind ten, behind three flits of 2 * LANES, and one behind three
+    // flits of LANES + 1 in beat 0 (R56). The last flit of each of the
+    // latter two leaves within LATENCY_LIMIT.
     append_mrd_flit(10, 80, 0, 1'b1, ISOLATION_GAP);
     after_ten = exp_count / 2;
     append_mrd_flit(LIMIT_STARTS, 81, 0, 1'b1);
@@ -2616,23 +3059,35 @@ module tlpchk_tb;
     append_mrd_flit(2 * LANES, 84, 0, 1'b1);
     after_six = exp_count / 2;
     append_mrd_flit(LIMIT_STARTS, 85, 0, 1'b1);
+    append_mrd_flit(LANES + 1, 86, 0, 1'b1, ISOLATION_GAP);
+    append_mrd_flit(LANES + 1, 87, 0, 1'b1);
+    append_mrd_flit(LANES + 1, 88, 0, 1'b1);
+    after_five = exp_count / 2;
+    append_mrd_flit(1, 89, 0, 1'b1);
     release_traffic();
-    drain("groups four behind ten");
-    check_counters("groups four behind ten");
+    drain("groups flits behind denser flits");
+    check_counters("groups flits behind denser flits");
+    check_rule_egress(after_ten - 1, after_ten, "groups four behind ten");
+    check_rule_egress(after_six - 3, after_six, "groups four behind flits of 2 * LANES");
+    check_rule_egress(after_five - 3, after_five, "groups one behind flits of LANES + 1");
     for (int beat = 0; beat < 2; beat++) begin
-      latency_after_ten[beat] = out_cycle[2 * after_ten + beat] - pres_cycle[2 * after_ten + beat];
-      latency_after_six[beat] = out_cycle[2 * after_six + beat] - pres_cycle[2 * after_six + beat];
-      if (out_cycle[2 * after_ten + beat] >= 0 && latency_after_ten[beat] != LATENCY_BEHIND) begin
-        fail($sformatf("groups: flit %0d of four TLPs behind a flit of ten, beat %0d left %0d cycles after it was presented, expected %0d (section 6.3)",
-                       after_ten, beat, latency_after_ten[beat], LATENCY_BEHIND));
-      end
-      if (out_cycle[2 * after_six + beat] >= 0 && latency_after_six[beat] > LATENCY_LIMIT) begin
-        fail($sformatf("groups: flit %0d of four TLPs behind flits of %0d, beat %0d left %0d cycles after it was presented, above %0d (section 6.3)",
-                       after_six, 2 * LANES, beat, latency_after_six[beat], LATENCY_LIMIT));
+      latency_after_ten[beat]  = out_cycle[2 * after_ten + beat] - pres_cycle[2 * after_ten + beat];
+      latency_after_six[beat]  = out_cycle[2 * after_six + beat] - pres_cycle[2 * after_six + beat];
+      latency_after_five[beat] = out_cycle[2 * after_five + beat] - pres_cycle[2 * after_five + beat];
+      if (latency_after_six[beat] > LATENCY_LIMIT || latency_after_five[beat] > LATENCY_LIMIT) begin
+        fail($sformatf("groups: beat %0d behind denser flits left %0d and %0d cycles after it was presented, above %0d (section 6.3)",
+                       beat, latency_after_six[beat], latency_after_five[beat], LATENCY_LIMIT));
       end
     end
     $display("groups: flit of four TLPs left %0d and %0d cycles after its beats behind a flit of ten, %0d and %0d behind flits of %0d",
              latency_after_ten[0], latency_after_ten[1], latency_after_six[0], latency_after_six[1], 2 * LANES);
+    $display("groups: flit of one TLP left %0d and %0d cycles after its beats behind flits of %0d", latency_after_five[0],
+             latency_after_five[1], LANES + 1);
+
+    // R55: isolated flits of four to eight TLPs that each fail a rule
+    for (int count = 4; count <= 8; count++) append_rule_flit(count, 90 + count, 0, ISOLATION_GAP);
+    release_traffic();
+    check_all("groups four to eight drops a flit");
     $display("groups: %0d beats of isolated flits checked against their latency, %0d late and %0d early", exact_checked, late_beats,
              early_beats);
   endtask
@@ -2653,6 +3108,11 @@ module tlpchk_tb;
     end
     check_counters("rules isolated drops");
     check_log("rules isolated drops");
+
+    // R55: isolated flits of four to eight TLPs that each fail a rule
+    for (int count = 4; count <= 8; count++) append_rule_flit(count, 60 + count, count, ISOLATION_GAP);
+    release_traffic();
+    check_all("rules four to eight drops a flit");
 
     // Payload lengths around a maximum payload size of 128 and 512 bytes
     load_case("mps128");
