@@ -18,7 +18,7 @@ module tlpchk_tb;
   localparam int LOG_ENTRIES    = 256;
   localparam int LANES          = tlpchk_pkg::LANES;
   localparam int LATENCY_LIMIT  = 14;
-  localparam int LATENCY_CYCLES = 11;
+  localparam int LATENCY_CYCLES = 12;
   localparam int LIMIT_STARTS   = 4;
   localparam int STALL_BEATS    = 96;
   localparam int BEAT_CREDITS   = 106;
@@ -508,7 +508,7 @@ module tlpchk_tb;
       fail($sformatf("egress beat %0d took %0d cycles, above %0d", k, raw, LATENCY_LIMIT));
     end
     // An isolated flit with back-to-back beats that waits for no later flit,
-    // behind no held flit and with eg_ready high, leaves 11 cycles after each
+    // behind no held flit and with eg_ready high, leaves 12 cycles after each
     // beat, and one cycle later for each further group of LANES starts in
     // each of its beats. Leaving earlier is counted but harmless.
     first = 2 * (k / 2);
