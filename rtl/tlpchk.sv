@@ -134,6 +134,9 @@ module tlpchk import tlpchk_pkg::*; (
   logic [2:0]                        mps;
   logic [7:0]                        tc_map;
 
+  // Resets
+  logic                              core_rst_n;
+
   // Gate enables
   logic                              gate_reset;
   logic                              front_enable;
@@ -152,6 +155,16 @@ module tlpchk import tlpchk_pkg::*; (
   // reset length covers.
   always_ff @(posedge link_clk) begin
     gate_reset <= !link_rst_n;
+  end
+
+  // The hold buffer, front, lanes, sequencer and egress take the reset one
+  // cycle late from this register, because the port's 300 ps input delay
+  // leaves too little of the cycle to reach flops across the die. The beat
+  // register, eg_valid and the control side keep the port's reset, so no
+  // port takes a transfer in reset, eg_valid is low from its first cycle, and
+  // a beat in the first cycle after it ends still finds the rest released.
+  always_ff @(posedge link_clk) begin
+    core_rst_n <= link_rst_n;
   end
 
   // in_valid reaches only the ungated beat register, and the front gate opens
@@ -212,7 +225,7 @@ module tlpchk import tlpchk_pkg::*; (
 
   tlpchk_hold_buffer u_hold_buffer (
     .clk          (link_clk),
-    .rst_n        (link_rst_n),
+    .rst_n        (core_rst_n),
     .set0_clk     (set0_clk),
     .set1_clk     (set1_clk),
     .beat_valid   (beat_valid),
@@ -236,7 +249,7 @@ module tlpchk import tlpchk_pkg::*; (
 
   tlpchk_extractor u_extractor (
     .clk           (front_clk),
-    .rst_n         (link_rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
@@ -286,7 +299,7 @@ module tlpchk import tlpchk_pkg::*; (
 
     tlpchk_lane u_lane (
       .clk            (lane_clk[lane]),
-      .rst_n          (link_rst_n),
+      .rst_n          (core_rst_n),
       .record_valid   (record_valid[lane]),
       .record_dws     (record_dws[lane]),
       .record_prefix  (record_prefix[lane]),
@@ -312,7 +325,7 @@ module tlpchk import tlpchk_pkg::*; (
 
   tlpchk_sequencer u_sequencer (
     .clk           (egress_clk),
-    .rst_n         (link_rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .load_valid    (load_valid),
     .load_seq      (load_seq),
@@ -337,7 +350,8 @@ module tlpchk import tlpchk_pkg::*; (
 
   tlpchk_egress u_egress (
     .clk           (egress_clk),
-    .rst_n         (link_rst_n),
+    .rst_n         (core_rst_n),
+    .port_rst_n    (link_rst_n),
     .scan_en       (scan_en),
     .move_valid    (move_valid),
     .move_data     (move_data),

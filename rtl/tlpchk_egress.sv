@@ -6,6 +6,7 @@
 module tlpchk_egress import tlpchk_pkg::*; (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_rst_n,
   input  logic                      scan_en,
 
   // Beat move from the window
@@ -277,9 +278,18 @@ module tlpchk_egress import tlpchk_pkg::*; (
     end
   end
 
+  // eg_valid follows the port's own reset, so it is low from the first
+  // cycle of a reset, while the rest of egress takes the registered reset
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      eg_valid <= 1'b0;
+    end else if (load) begin
+      eg_valid <= send_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eg_valid     <= 1'b0;
       head         <= '0;
       tail         <= '0;
       sent         <= '0;
@@ -287,10 +297,6 @@ module tlpchk_egress import tlpchk_pkg::*; (
       entry_valid  <= '0;
       entry_formed <= '0;
     end else begin
-      if (load) begin
-        eg_valid <= send_valid;
-      end
-
       if (advance) begin
         head <= step(head);
       end
