@@ -128,3 +128,7 @@ place_pipeline_7,global_place,-1433.3,-1378931.3,11.1,,,37438
 place_pipeline_7,detail_place,-5.4,-66.9,11.0,,,39476
 place_pipeline_7,cts,-195.3,-94575.3,-81.8,,,40813
 place_pipeline_7,global_route,-593.3,-857927.9,-162.7,628705,,40813
+beat_front_1,synth,,,,,,31581
+beat_front_1,global_place,-2012.0,-1121325.3,5.1,,,34620
+beat_front_1,detail_place,-133.3,-47929.4,4.0,,,36329
+beat_front_1,study_global_route,,,,185872,,36329

@@ -18,6 +18,9 @@ GENERATED = re.compile(r"^(_|place|rebuffer|split|wire|max_|hold|input|output|cl
 # Macros and the keep-out obstruct the lower layers
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4")
 
+# First bytes of every OpenDB file
+ODB_MAGIC = b"EHTABDAN"
+
 
 def unit_of(name, depth):
     name = re.sub(r"\\?\[\d+\\?\]", "", name)
@@ -89,96 +92,164 @@ def obstructions(block, dbu):
     return boxes
 
 
-def crossing_tracks(block, dbu, cut, boxes, top_level):
-    """Horizontal tracks that cross the vertical line x = cut, by layer"""
+def crossing_tracks(block, dbu, axis, cut, boxes, top_level):
+    """Tracks that cross the line x = cut or y = cut, by layer"""
+    direction = "HORIZONTAL" if axis == "x" else "VERTICAL"
     tracks = {}
     for grid in block.getTrackGrids():
         layer = grid.getTechLayer()
-        if layer.getDirection() != "HORIZONTAL" or not 2 <= layer.getRoutingLevel() <= top_level:
+        if layer.getDirection() != direction or not 2 <= layer.getRoutingLevel() <= top_level:
             continue
-        spans = [(y0, y1) for x0, y0, x1, y1 in boxes if x0 <= cut <= x1] if layer.getName() in BLOCKED_LAYERS else []
+        spans = []
+        if layer.getName() in BLOCKED_LAYERS:
+            for x0, y0, x1, y1 in boxes:
+                if axis == "x" and x0 <= cut <= x1:
+                    spans.append((y0, y1))
+                elif axis == "y" and y0 <= cut <= y1:
+                    spans.append((x0, x1))
+        places = grid.getGridY() if axis == "x" else grid.getGridX()
         count = 0
-        for y in grid.getGridY():
-            y = y / dbu
-            if not any(y0 <= y <= y1 for y0, y1 in spans):
+        for place in places:
+            place = place / dbu
+            if not any(low <= place <= high for low, high in spans):
                 count += 1
         tracks[layer.getName()] = count
     return tracks
 
 
+def check_tracks(block, tech, top_level):
+    """Every routing layer from M2 to the top needs tracks across its direction"""
+    for layer in tech.getLayers():
+        if not 2 <= layer.getRoutingLevel() <= top_level:
+            continue
+        grid = block.findTrackGrid(layer)
+        if grid is None:
+            sys.exit(f"cut_demand: layer {layer.getName()} has no tracks")
+        places = grid.getGridY() if layer.getDirection() == "HORIZONTAL" else grid.getGridX()
+        if not places:
+            sys.exit(f"cut_demand: layer {layer.getName()} has no tracks")
+
+
+def cut_list(text):
+    try:
+        return [float(value) for value in text.split(",") if value.strip()]
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"not a list of numbers: {text}")
+
+
+def spread_table(spread, axis, rows):
+    print(f"\n{'unit':40}  {'registers':>9}  {axis + ' 10%':>6}  {axis + ' 50%':>6}  {axis + ' 90%':>6}")
+    for unit, places in sorted(spread.items(), key=lambda item: -len(item[1]))[:rows]:
+        places.sort()
+        share = [places[int(len(places) * fraction)] for fraction in (0.1, 0.5, 0.9)]
+        print(f"{unit:40}  {len(places):9d}  {share[0]:6.1f}  {share[1]:6.1f}  {share[2]:6.1f}")
+
+
+def cut_table(block, dbu, axis, cuts, demand, boxes, top_level):
+    print(f"{'cut ' + axis + ' (um)':>10}  {'nets':>7}  {'tracks':>7}  {'ratio':>6}  tracks by layer")
+    for cut in cuts:
+        tracks = crossing_tracks(block, dbu, axis, cut, boxes, top_level)
+        total = sum(tracks.values())
+        nets = sum(demand[cut].values())
+        layers = "  ".join(f"{name} {count}" for name, count in sorted(tracks.items()))
+        print(f"{cut:10.1f}  {nets:7d}  {total:7d}  {nets / max(total, 1):6.2f}  {layers}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--cuts", required=True, help="x of each vertical cut in um, with commas")
+    parser.add_argument("--cuts", type=cut_list, default=[], help="x of each vertical cut in um, with commas")
+    parser.add_argument("--ycuts", type=cut_list, default=[], help="y of each horizontal cut in um, with commas")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels in a unit name")
     parser.add_argument("--top", type=int, default=8)
     parser.add_argument("--top-layer", default="M7")
     args = parser.parse_args()
+    if not args.cuts and not args.ycuts:
+        sys.exit("cut_demand: give --cuts, --ycuts or both")
 
+    # read_db aborts the whole process on a file that is not a database, and
+    # Python never sees the exception, so the header is checked first.
     if not os.path.isfile(args.odb):
         sys.exit(f"cut_demand: no database {args.odb}")
-    database = odb.read_db(odb.dbDatabase.create(), args.odb)
-    if database is None or database.getChip() is None:
+    with open(args.odb, "rb") as handle:
+        if handle.read(len(ODB_MAGIC)) != ODB_MAGIC:
+            sys.exit(f"cut_demand: cannot read {args.odb}: not an OpenDB database")
+    try:
+        database = odb.read_db(odb.dbDatabase.create(), args.odb)
+    except Exception as error:
+        sys.exit(f"cut_demand: cannot read {args.odb}: {error}")
+    if database is None or database.getChip() is None or database.getChip().getBlock() is None:
         sys.exit(f"cut_demand: cannot read {args.odb}")
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    cuts = [float(value) for value in args.cuts.split(",")]
+
+    # Layers and cuts
     top = database.getTech().findLayer(args.top_layer)
-    if top is None:
-        sys.exit(f"cut_demand: no layer {args.top_layer}")
+    if top is None or top.getRoutingLevel() < 2:
+        sys.exit(f"cut_demand: no routing layer {args.top_layer}")
     top_level = top.getRoutingLevel()
-    for cut in cuts:
+    check_tracks(block, database.getTech(), top_level)
+    for cut in args.cuts:
         if not die.xMin() / dbu < cut < die.xMax() / dbu:
-            sys.exit(f"cut_demand: cut at x = {cut} um lies outside the die")
+            sys.exit(f"cut_demand: cut at x = {cut} um lies outside the die (x {die.xMin() / dbu} to {die.xMax() / dbu} um)")
+    for cut in args.ycuts:
+        if not die.yMin() / dbu < cut < die.yMax() / dbu:
+            sys.exit(f"cut_demand: cut at y = {cut} um lies outside the die (y {die.yMin() / dbu} to {die.yMax() / dbu} um)")
 
     # Demand by unit
     origins = Origins(args.depth)
-    demand = {cut: collections.Counter() for cut in cuts}
+    demand = {
+        "x": {cut: collections.Counter() for cut in args.cuts},
+        "y": {cut: collections.Counter() for cut in args.ycuts},
+    }
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
             continue
         points, driver = pin_points(net, dbu)
         if len(points) < 2:
             continue
-        low = min(x for x, _ in points)
-        high = max(x for x, _ in points)
         unit = None
         if driver is not None:
             unit = origins.of(driver)
         elif net.getBTerms():
             unit = "port " + unit_of(net.getName(), 1)
-        for cut in cuts:
-            if low < cut < high:
-                demand[cut][unit or "unnamed"] += 1
+        for axis, index in (("x", 0), ("y", 1)):
+            low = min(point[index] for point in points)
+            high = max(point[index] for point in points)
+            for cut, counter in demand[axis].items():
+                if low < cut < high:
+                    counter[unit or "unnamed"] += 1
 
     # Register spread by unit
-    spread = collections.defaultdict(list)
+    spread = {"x": collections.defaultdict(list), "y": collections.defaultdict(list)}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or GENERATED.match(inst.getName()) or not master.isSequential():
             continue
-        x, _ = inst.getLocation()
-        spread[unit_of(inst.getName(), args.depth)].append(x / dbu)
+        x, y = inst.getLocation()
+        unit = unit_of(inst.getName(), args.depth)
+        spread["x"][unit].append(x / dbu)
+        spread["y"][unit].append(y / dbu)
 
     # Supply and report
     boxes = obstructions(block, dbu)
-    print(f"{'cut x (um)':>10}  {'nets':>7}  {'tracks':>7}  {'ratio':>6}  tracks by layer")
-    for cut in cuts:
-        tracks = crossing_tracks(block, dbu, cut, boxes, top_level)
-        total = sum(tracks.values())
-        nets = sum(demand[cut].values())
-        layers = "  ".join(f"{name} {count}" for name, count in sorted(tracks.items()))
-        print(f"{cut:10.1f}  {nets:7d}  {total:7d}  {nets / max(total, 1):6.2f}  {layers}")
-    print(f"\n{'unit':40}  {'registers':>9}  {'x 10%':>6}  {'x 50%':>6}  {'x 90%':>6}")
-    for unit, places in sorted(spread.items(), key=lambda item: -len(item[1]))[:args.top * 2]:
-        places.sort()
-        share = [places[int(len(places) * fraction)] for fraction in (0.1, 0.5, 0.9)]
-        print(f"{unit:40}  {len(places):9d}  {share[0]:6.1f}  {share[1]:6.1f}  {share[2]:6.1f}")
-    for cut in cuts:
-        print(f"\nx = {cut:.1f} um, nets by unit")
-        for unit, count in demand[cut].most_common(args.top):
-            print(f"  {count:7d}  {unit}")
+    if args.cuts:
+        cut_table(block, dbu, "x", args.cuts, demand["x"], boxes, top_level)
+        spread_table(spread["x"], "x", args.top * 2)
+        for cut in args.cuts:
+            print(f"\nx = {cut:.1f} um, nets by unit")
+            for unit, count in demand["x"][cut].most_common(args.top):
+                print(f"  {count:7d}  {unit}")
+    if args.ycuts:
+        if args.cuts:
+            print()
+        cut_table(block, dbu, "y", args.ycuts, demand["y"], boxes, top_level)
+        spread_table(spread["y"], "y", args.top * 2)
+        for cut in args.ycuts:
+            print(f"\ny = {cut:.1f} um, nets by unit")
+            for unit, count in demand["y"][cut].most_common(args.top):
+                print(f"  {count:7d}  {unit}")
 
 
 main()

@@ -1,0 +1,116 @@
+.. ============================================================================
+.. place_beat_front.rst
+.. Beat-wide front, first synthesis, placement and cut counts
+.. ============================================================================
+
+==================================================
+Beat-wide front placed: first synthesis and cuts
+==================================================
+
+1 Run
+=====
+
+Run beat_front_1 builds the beat-wide front of plan section 12 (commit
+fb191d0 with the floorplan of the hold-buffer columns in the south-east and
+the log macros on the north edge) with ``make place`` at 8 threads. The RTL
+had the segmented walk, two read registers per set and seven capture
+entries, and the reset of every unit straight from the port. The figures
+are listed below against run place_pipeline_7, the last placement of the
+flit-wide front.
+
+=================================  ==================  ==================
+Figure                             place_pipeline_7    beat_front_1
+=================================  ==================  ==================
+synthesized cells                  149,422             124,008
+flops                              29,731              28,612
+die (um)                           353.808 x 221.130   340.254 x 212.760
+die area (um2)                     78,238              72,393
+WNS after detailed placement       -5.4 ps             -133.3 ps
+TNS after detailed placement       -66.9 ps            -47,929.4 ps
+study global route overflow        628,705 (GRT of     185,872
+                                   the flow)
+worst east-west cut ratio          0.93                0.92
+=================================  ==================  ==================
+
+The die area is within the goal of 75,600 um2 that the locked limits now
+carry. The cell count is 24% above the planned 100,000.
+
+2 Timing
+========
+
+The worst families after detailed placement and setup repair are listed
+below (scripts of flow/lib/report.tcl, 3_5_detail_place_paths.txt)::
+
+   -133.3  11  1010.1    8  link_rst_n -> u_sequencer.loaded[3]
+   -128.4  11  1012.9    2  link_rst_n -> u_egress.head[1]
+   -110.0  20   986.9  336  u_extractor.u_decode.out_end[349] -> u_extractor.u_walk.table_held[1]
+    -94.8  17   946.1   34  u_ingress.beat_data[853] -> u_extractor.u_decode.out_end[294]
+    -77.2  18   954.0  210  g_lane[3].u_lane.verdict_pos[0] -> u_control.u_log.g_queue[6].record[59]
+    -77.1  16   960.8  293  u_extractor.lane_base[0] -> g_lane[3].u_lane.input_dw[2]
+
+The reset port, with its 300 ps input delay, reached flops across the die
+through the reset tree with up to 11 levels. Commit 2fd0b81 therefore gives
+the hold buffer, the front, the lanes, the sequencer and egress their reset
+from a register one cycle later; the beat register, ``eg_valid`` and the
+control side keep the port's reset. The walk's table stage (decode ends into
+the segment tables, -110.0 ps over 336 endpoints) is the family that the walk
+study predicted, about 300 ps of which it put down to fan-out that repair
+buffers.
+
+3 Cuts and study route
+======================
+
+scripts/cut_demand.py (extended with horizontal cuts in this run) counted the
+nets at vertical and horizontal cut lines of the placed database, against
+the tracks that the macros leave. The vertical cuts are listed below.
+
+==========  =====  ======  =====  ==================================================
+Cut x (um)  Nets   Tracks  Ratio  Largest units at the cut
+==========  =====  ======  =====  ==================================================
+30          3,914  13,272  0.29   ingress port, decode
+90          5,943  13,272  0.45
+120         7,162  13,272  0.54
+150         6,800  8,894   0.76   window 1,655, lanes 684, read registers 658,
+                                  gather lane base 598, capture entries 558
+164.5       6,134  8,894   0.69   (hold-buffer column 1)
+210         5,563  8,894   0.63   window 1,600, capture entries 920
+240         4,476  4,966   0.90   window 1,476, capture entries 1,081, read
+                                  registers 778 (log header above column 2)
+247.7       4,590  4,966   0.92   (log header)
+270         4,546  11,308  0.40
+300         4,503  8,894   0.51
+330         3,098  12,150  0.25
+==========  =====  ======  =====  ==================================================
+
+Every horizontal cut (y = 20 to 200 um) is at 0.19 or below, so north-south
+routing is not the limit. The study global route (scripts/congestion_study.tcl,
+4 threads) ended with congestion::
+
+   M2      1418359    1020102  71.92%      8 /  1 / 44558
+   M4      1526179    1140316  74.72%     11 /  0 / 92022
+   M6      1176590     903801  76.82%      8 /  1 / 48109
+   Total   8915665    5228746  58.65%     32 / 25 / 185872
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The overflow lies over hold-buffer slice 0 (x = 120 to 160 um) and at the
+log macros (x = 240 to 260 um). The registers of the window and of the
+capture entries spread over most of the width (10% to 90% of the window's
+registers at x = 92 to 273 um, of the capture entries at 87 to 329 um),
+because each of them sits between the front in the west and egress in the
+east, and their buses cross every column. The log header, 84 um tall above a
+column, leaves only M6 and about 1,600 M2 and M4 tracks at its cut.
+
+4 Picture
+=========
+
+runs/layout_beat_front_1.png shows the placed database (gray logic without a
+unit name, red extractor registers, blue egress registers).
+
+5 Next
+======
+
+The log macros move to the north-west corner, where the cut at x = 30 um
+carries the fewest nets. The front takes beats without a stall of the walk
+sending them to the read path, and the hold buffer keeps its write phase, so
+that a backlog drains at the line rate. The window and the capture entries
+need a place of their own before the cuts over the columns fall under 0.6.
