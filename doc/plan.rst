@@ -386,9 +386,10 @@ Region              Place (um)                        Contents
 front               west third at full height         ingress, window, decode, scan, walk, gather
 hold-buffer block   x 126.5 to 332.1, y 1 to 97       four 18 um channels, each west of a 33.25 um
                                                       column of two 64x256 macros (slices 0 to 3)
-lanes               above the block, x 127 to 242     check lanes in two rows, around their gates
-log                 north edge, x 242 to 281          the 256x128 header and the 256x32 information
-                                                      macro, the log logic west of the header
+lanes               above the block, x 127 to 229     check lanes in two rows, around their gates
+log                 north-west corner, x 16 to 55     the 256x128 header and the 256x32 information
+                                                      macro, each east of its own pin channel, and
+                                                      the log gate east of the information macro
 control             above the block, beside the       sequencer, registers, FIFO link side, AHB
                     lanes and below the AHB pins      bridge
 egress              the 20 um strip east of the       capture entries and output register
@@ -411,10 +412,14 @@ read data paths, so about 512 signals pass its north mouth against about 1,150
 vertical tracks on M3, M5 and M7 (R12). Macros block only M1 to M4, so the
 clock spine and the beat buses cross them on M5 to M7.
 
-The log takes its records from the lanes and serves the AHB reads, and its
-error reports leave on the north edge. The log header therefore stands on the
-north edge about 4 um east of the error pins, and the information macro about
-12 um east of the header. Both face west, over the lanes and the AHB bridge.
+The log macros stand in the north-west corner with their tops at the core's
+top. The log header stands about 12 um east of the core's west edge and the
+information macro about 12 um east of the header, so each has its own channel
+for its pins. On the north edge east of the error pins the header took M2 and
+M4 over the corridor above the hold-buffer block, which every beat bus
+crosses, while the cut at x = 30 um carries the lowest demand of the block.
+The scan pins above the macros reach the core on M5 and M7, which the macros
+leave open.
 
 Soft placement blockages cover the four channels from the core's south edge
 to the block's top. Global placement leaves them empty, while repair and hold
@@ -438,8 +443,11 @@ the rows are cut at its west edge, so no tap, rail or via lands inside it.
 --------
 
 Pins follow the data flow. The ingress bus is spread over the west edge on M4
-and M6, each mask bit after its byte, with ``link_clk`` at the centre and
-``link_rst_n`` beside it. Egress is spread over the east edge below the
+and M6 below the log header, each mask bit after its byte, with ``link_clk`` at
+the centre and ``link_rst_n`` beside it. The ingress pins end 4 um under the
+header and are shared between the spans south and north of the clock pins by
+length, so both spans have one pitch. The floorplan stops when two steps of
+that pitch are shorter than the M6 track pitch. Egress is spread over the east edge below the
 keep-out, each DW with its four marks. The scan ports, the AHB-Lite port with
 ``hclk`` and ``hresetn``, and the error port lie on the north edge on M5 and
 M7, in that order from west to east. No pin is placed on the south edge.

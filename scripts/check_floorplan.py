@@ -417,44 +417,52 @@ def check(facts, settings, report):
         for name in ("channel widths", "channel blockages", "egress strip", "egress strip open"):
             report.check(name, False, "the hold-buffer block is incomplete")
 
-    # Log macros on the north edge, east of the error pins, pins facing west
+    # Log macros in the north-west corner, each east of its own channel
     headers = [m for m in macros if m["master"] == HEADER_MASTER]
     infos = [m for m in macros if m["master"] == INFO_MASTER]
-    if len(headers) == 1 and len(infos) == 1 and block:
-        header = headers[0]["box"]
-        info = infos[0]["box"]
+    header = headers[0]["box"] if len(headers) == 1 else None
+    info = infos[0]["box"] if len(infos) == 1 else None
+    if header and info and block:
         north = facts["core"][3] - 2.0
         step = (columns[1]["set0"]["box"][0] - columns[0]["set0"]["box"][0]) / 10 + PIN_TRACK_PERIOD + TOLERANCE
-        error_east = settings["error_pin_span"][1]
-        header_gap = header[0] - error_east
+        header_gap = header[0] - facts["core"][0]
         info_gap = info[0] - header[2]
-        placed = (header[3] >= north and info[3] >= north and header[1] >= block[3]
-                  and settings["log_pin_gap"] - TOLERANCE <= header_gap <= settings["log_pin_gap"] + step
+        placed = (header[3] >= north and info[3] >= north
+                  and settings["log_channel"] - TOLERANCE <= header_gap <= settings["log_channel"] + step
                   and settings["info_gap"] - TOLERANCE <= info_gap <= settings["info_gap"] + step
-                  and info[2] + halo <= keepout[0])
+                  and info[2] + halo <= block[0] - target)
         report.check("log macros", placed,
                      f"header x {header[0]:.3f} to {header[2]:.3f} um, y {header[1]:.3f} to {header[3]:.3f} um, "
-                     f"{header_gap:.2f} um east of the error pins, information macro {info_gap:.2f} um east of it")
+                     f"{header_gap:.2f} um east of the core edge, information macro {info_gap:.2f} um east of it")
     else:
         report.check("log macros", False, "missing log macro or hold-buffer block")
 
+    # Ingress under the log header
+    ingress = [pin for pin in pins if pin["name"].startswith("in_")]
+    if header and ingress:
+        limit = header[1] - settings["ingress_margin"]
+        high = max(pin["box"][3] for pin in ingress)
+        report.check("ingress below log header", high <= limit + 1e-3,
+                     f"highest ingress pin at {high:.3f} um, limit {limit:.3f} um")
+    else:
+        report.check("ingress below log header", False, "missing log header or ingress pins")
+
     # Regional gate sites
     by_name = {inst["name"]: inst for inst in instances}
-    if block and len(headers) == 1:
-        header = headers[0]["box"]
+    if block and header and info:
         centre_x = (block[0] + block[2]) / 2
 
         def in_site(label, x, y):
             if label == "front":
                 return x < width / 3 and abs(y - height / 2) <= 0.1 * height
             if label.startswith("lane"):
-                return block[0] - target <= x <= header[0] and y >= block[3]
+                return block[0] - target <= x <= centre_x and y >= block[3]
             if label in ("set0", "set1"):
                 return block[0] <= x <= block[2] and block[3] <= y <= block[3] + 10
             if label == "egress":
                 return centre_x <= x <= facts["core"][2] and block[3] <= y <= keepout[1]
             if label == "log":
-                return header[0] - 20 <= x <= header[0] and header[1] <= y <= header[3]
+                return info[2] <= x <= info[2] + 20 and info[1] <= y <= info[3]
             if label == "ungated":
                 return abs(x - width / 2) <= width / 6 and abs(y - height / 2) <= height / 4
             return False
@@ -476,7 +484,7 @@ def check(facts, settings, report):
                      f"{gates} gates and the ungated tap, {len(astray)} outside their region"
                      + (f", first {astray[0]}" if astray else ""))
     else:
-        report.check("gate sites", False, "missing log header or hold-buffer block")
+        report.check("gate sites", False, "missing log macro or hold-buffer block")
 
     # Routing layers
     bottom = settings.get("config_MIN_ROUTING_LAYER", "")

@@ -491,12 +491,13 @@ proc strap_site {inst x} {
   return $x
 }
 
-# The log takes its records from the lanes and serves the AHB reads, and its
-# error reports leave on the north edge. Both log macros therefore stand on
-# the north edge just east of the error pins, with their pins facing west
-# over the lanes and the AHB bridge.
+# The log macros stand in the north-west corner, top to the core's top, so
+# that the corridor above the hold-buffer block, which every beat bus
+# crosses, keeps M2 and M4. The west edge below them carries little else
+# (about 3,900 nets at x = 30 um against 13,272 tracks). Each macro has its
+# own channel west of it for its pins.
 set header   [find_macro $header_master "*log*header*"]
-set header_x [strap_site $header [expr {[lindex $error_pin_span 1] + $log_pin_gap}]]
+set header_x [strap_site $header [expr {$core_x0 + $log_channel}]]
 set header_y [pin_track_row $header [snap_down [expr {$core_y1 - [macro_height $header]}] $row_height] -1]
 fix_macro $header $header_x $header_y R0
 
@@ -504,11 +505,9 @@ set info   [find_macro $info_master "*log*info*"]
 set info_x [strap_site $info [expr {$header_x + [macro_width $header] + $info_gap}]]
 set info_y [pin_track_row $info [snap_down [expr {$core_y1 - [macro_height $info]}] $row_height] -1]
 fix_macro $info $info_x $info_y R0
-if {$info_x + [macro_width $info] + $macro_halo > $die_width - $keepout_size} {
-  utl::error FLW 912 [format "the log information macro ends at %.1f um, in the keep-out" [expr {$info_x + [macro_width $info]}]]
-}
-if {$header_y < $block_top + $macro_halo} {
-  utl::error FLW 913 [format "the log header starts at y %.1f um, on the hold-buffer block" $header_y]
+set log_east [expr {$info_x + [macro_width $info]}]
+if {$log_east + $macro_halo > $block_west} {
+  utl::error FLW 912 [format "the log information macro ends at %.1f um, over the hold-buffer block from %.1f um" $log_east $block_west]
 }
 
 foreach inst [$block getInsts] {
@@ -560,7 +559,6 @@ source $::env(TAPCELL_TCL)
 # ============================================================================
 
 set pin_low  $pin_edge_margin
-set pin_high [expr {$die_height - $pin_edge_margin}]
 set centre   [expr {$die_height / 2}]
 
 # Clock and reset at the centre of the west edge
@@ -569,7 +567,7 @@ place_edge_pin link_rst_n west M4 [expr {$centre - 0.48}]
 place_edge_pin in_valid      west M4 [expr {$centre + 0.48}]
 place_edge_pin in_flit_start west M4 [expr {$centre + 0.96}]
 
-# Ingress, each mask bit after its byte, south half then north half
+# Ingress, each mask bit after its byte
 set ingress {}
 for {set byte 0} {$byte < 128} {incr byte} {
   for {set bit 0} {$bit < 8} {incr bit} {
@@ -577,9 +575,41 @@ for {set byte 0} {$byte < 128} {incr byte} {
   }
   lappend ingress "in_tlp_mask\[$byte\]"
 }
-set half [expr {[llength $ingress] / 2}]
-spread_edge_pins [lrange $ingress 0 [expr {$half - 1}]] west {M4 M6} $pin_low [expr {$centre - 1.5}]
-spread_edge_pins [lrange $ingress $half end] west {M4 M6} [expr {$centre + 1.5}] $pin_high
+
+# The ingress pins stay below the log header, whose M4 obstruction would
+# close their tracks. They are shared between the spans south and north of
+# the clock pins by length, so both spans have the same pitch.
+set ingress_high [expr {$header_y - $ingress_margin}]
+set south_span   [expr {$centre - 1.5 - $pin_low}]
+set north_span   [expr {$ingress_high - $centre - 1.5}]
+if {$north_span <= 0} {
+  utl::error FLW 914 [format "the log header starts at y %.3f um, which leaves no ingress span above the clock pins at %.3f um" $header_y $centre]
+}
+set ingress_count [llength $ingress]
+set south_count   [expr {round($ingress_count * $south_span / ($south_span + $north_span))}]
+set north_count   [expr {$ingress_count - $south_count}]
+set ingress_step  [expr {($south_span + $north_span) / $ingress_count}]
+foreach {span count} [list $south_span $south_count $north_span $north_count] {
+  if {$count > 0} {
+    set ingress_step [expr {min($ingress_step, $span / $count)}]
+  }
+}
+
+# With the two layers taken in turn, pins on one layer are two steps apart,
+# and two steps must reach a track of the wider pitch.
+set ingress_pitch 0.0
+foreach layer_name {M4 M6} {
+  lassign [[$block findTrackGrid [$tech findLayer $layer_name]] getGridPatternY 0] origin tracks pitch
+  set ingress_pitch [expr {max($ingress_pitch, $pitch / double($dbu))}]
+}
+if {2 * $ingress_step < $ingress_pitch} {
+  utl::error FLW 915 [format "%d ingress pins do not fit on the west edge from %.3f to %.3f um below the log header, %.3f um apart where M4 and M6 need %.3f um" \
+    $ingress_count $pin_low $ingress_high $ingress_step [expr {$ingress_pitch / 2}]]
+}
+spread_edge_pins [lrange $ingress 0 [expr {$south_count - 1}]] west {M4 M6} $pin_low [expr {$centre - 1.5}]
+spread_edge_pins [lrange $ingress $south_count end] west {M4 M6} [expr {$centre + 1.5}] $ingress_high
+utl::report [format "Ingress: %d pins from y %.3f to %.3f um, %.3f um under the log header, %d south of the clock pins" \
+  $ingress_count $pin_low $ingress_high $ingress_margin $south_count]
 
 # Egress below the keep-out, one DW and its marks together
 set egress {}
@@ -648,21 +678,22 @@ pdngen
 # ============================================================================
 
 # Gate sites follow the regions. The front takes the west third at mid
-# height, the lanes stand in two rows above the block between the front and
-# the log, set 0 and set 1 over the middle of the block, egress east above the
-# block and below the keep-out, and the log gate west of the log header.
+# height, the lanes stand in two rows above the west half of the block, set 0
+# and set 1 over the middle of the block, egress east above the block and
+# below the keep-out, and the log gate east of the information macro, clear
+# of both log channels.
 set upper [expr {$core_y1 - $block_top}]
 set buffer_centre [expr {($block_west + $block_east) / 2}]
 set lane_count [llength [find_gates lane*]]
 set lane_columns [expr {($lane_count + 1) / 2}]
-set lane_span [expr {$header_x - $block_west}]
+set lane_span [expr {$buffer_centre - $block_west}]
 
 set sites [dict create]
 dict set sites front   [list [expr {$die_width / 6}] $centre]
 dict set sites set0    [list [expr {$buffer_centre - 8}] [expr {$block_top + $macro_halo + 3}]]
 dict set sites set1    [list [expr {$buffer_centre + 8}] [expr {$block_top + $macro_halo + 3}]]
 dict set sites egress  [list [expr {$block_east - 10}] [expr {$block_top + 0.45 * ($keepout_y0 - $block_top)}]]
-dict set sites log     [list [expr {$header_x - 8}] [expr {$header_y + 0.5 * [macro_height $header]}]]
+dict set sites log     [list [expr {$log_east + $macro_halo + 2}] [expr {$info_y + 0.5 * [macro_height $info]}]]
 dict set sites ungated [list [expr {0.50 * $die_width}] $centre]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set column [expr {$lane % $lane_columns}]

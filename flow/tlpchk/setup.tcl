@@ -22,7 +22,7 @@ set channel_width      18.0
 set buffer_master      fakeram7_64x256
 set header_master      fakeram_256x128
 set info_master        fakeram7_256x32
-set log_pin_gap        4.0
+set log_channel        12.0
 set info_gap           12.0
 set macro_halo         2.0
 set pin_strap_gap      4.0
@@ -40,6 +40,7 @@ set keepout_layers     {M1 M2 M3 M4}
 
 set pin_length         0.3
 set pin_edge_margin    2.0
+set ingress_margin     4.0
 set ahb_pin_span       {120.0 200.0}
 set scan_pin_span      {4.0 40.0}
 set error_pin_span     {205.0 235.0}
