@@ -55,6 +55,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   localparam int GROUP_BITS  = 32;
   localparam int BEAT_GROUPS = BEAT_DWS * 32 / GROUP_BITS;
   localparam int SIDE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH = 2;
   localparam int SIDE_BITS   = SEQ_BITS + 1 + BEAT_DWS;
 
   // Read registers
@@ -95,15 +96,42 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic                                stage_index;
   logic [SEQ_BITS-1:0]                 stage_seq;
   logic                                stage_free;
-  logic                                stage_pass;
+  logic                                stage_drop;
+  logic                                stage_to_walk;
+  logic                                stage_to_queue;
   logic [BEAT_DWS-1:0]                 stage_nop;
   logic [BEAT_DWS-1:0]                 stage_header;
   logic [BEAT_DWS-1:0][10:0]           stage_end;
   logic [BEAT_DWS-1:0]                 stage_late;
 
+  // Queue of decoded beats, head in entry 0
+  logic [1:0]                          queue_count;
+  logic [1:0]                          queue_count_next;
+  logic [1:0]                          queue_fill;
+  logic                                queue_pop;
+  logic                                queue_drop;
+  logic [BEAT_DWS-1:0]                 queue_nop    [QUEUE_DEPTH];
+  logic [BEAT_DWS-1:0]                 queue_header [QUEUE_DEPTH];
+  logic [BEAT_DWS-1:0][10:0]           queue_end    [QUEUE_DEPTH];
+  logic [BEAT_DWS-1:0]                 queue_late   [QUEUE_DEPTH];
+  logic [SEQ_BITS-1:0]                 queue_seq    [QUEUE_DEPTH];
+  logic                                queue_index  [QUEUE_DEPTH];
+
+  // Walk input, the queue head or else the decode register
+  logic                                feed_from_queue;
+  logic                                feed_valid;
+  logic                                feed_behind;
+  logic                                feed_index;
+  logic [SEQ_BITS-1:0]                 feed_seq;
+  logic [BEAT_DWS-1:0]                 feed_late;
+  logic [BEAT_DWS-1:0]                 feed_nop;
+  logic [BEAT_DWS-1:0]                 feed_header;
+  logic [BEAT_DWS-1:0][10:0]           feed_end;
+
   // Walk
   logic                                walk_in_valid;
   logic                                walk_in_ready;
+  logic                                walk_fire;
   logic                                group_valid;
   logic                                group_ready;
   logic [2:0]                          group_count;
@@ -207,17 +235,17 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   assign candidate_valid = (|read_next) || beat_eligible;
   assign candidate_index = (|read_next) ? read_next[1] : beat_index;
 
-  // The newest beat 0 can be discarded only while it sits in the decode
-  // register, having entered directly, and before any later ingress beat
+  // The newest beat 0 can be discarded only while it is the newest beat in
+  // the front, having entered directly, in the decode register or else at
+  // the tail of the queue
   assign discard_front = beat_discard && pending;
   assign tag_free      = (in_flight != (SEQ_BITS+1)'(FLITS)) || discard_front;
 
-  // A beat 0 leaves the decode register only together with the entry of its
-  // beat 1, so a discarded beat 0 never reaches the walk
-  assign walk_in_valid = stage_valid && !side_full &&
-                         (stage_index || (candidate_valid && candidate_index && window_room));
-  assign stage_pass    = walk_in_valid && walk_in_ready;
-  assign stage_free    = !stage_valid || stage_pass || discard_front;
+  // The decode register is free when the queue can take its beat, counted
+  // from the registered queue count only. A queue entry that the walk frees
+  // in the same cycle is not counted, which keeps the walk's in_ready off
+  // the entry decision and the decode load.
+  assign stage_free  = !stage_valid || (queue_count != 2'(QUEUE_DEPTH)) || discard_front;
 
   assign enter       = candidate_valid && window_room && stage_free && (candidate_index || tag_free);
   assign enter_start = enter && !candidate_index;
@@ -315,7 +343,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= enter || (stage_valid && !stage_pass && !discard_front);
+      stage_valid <= enter || (stage_valid && !stage_to_walk && !stage_to_queue && !stage_drop);
     end
   end
 
@@ -364,6 +392,110 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   end
 
   // ==========================================================================
+  // Queue of decoded beats
+  // ==========================================================================
+
+  // The decode register moves on into the queue whenever the walk does not
+  // take it, so a walk stall never holds the entry. A beat 0 passes to the
+  // walk only when a later beat is behind it in the front or its beat 1 is
+  // entering, so a discarded beat 0 never reaches the walk.
+  assign feed_from_queue = (queue_count != 2'd0);
+  assign feed_valid      = feed_from_queue || (stage_valid && !stage_drop);
+  assign feed_behind     = feed_from_queue && ((queue_count == 2'(QUEUE_DEPTH)) || stage_valid);
+  assign feed_index      = feed_from_queue ? queue_index[0] : stage_index;
+  assign feed_seq        = feed_from_queue ? queue_seq[0]   : stage_seq;
+  assign feed_late       = feed_from_queue ? queue_late[0]  : stage_late;
+
+  assign walk_in_valid = feed_valid && !side_full &&
+                         (feed_index || feed_behind || (enter && candidate_index));
+  assign walk_fire     = walk_in_valid && walk_in_ready;
+
+  assign stage_drop     = discard_front && stage_valid;
+  assign stage_to_walk  = walk_fire && !feed_from_queue;
+  assign stage_to_queue = stage_valid && !stage_drop && !stage_to_walk &&
+                          (queue_count != 2'(QUEUE_DEPTH));
+
+  assign queue_pop        = walk_fire && feed_from_queue;
+  assign queue_drop       = discard_front && !stage_valid;
+  assign queue_fill       = queue_count - 2'(queue_pop);
+  assign queue_count_next = queue_fill + 2'(stage_to_queue) - 2'(queue_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic                      queue_clk;
+    logic                      from_stage;
+    logic                      shift;
+    logic [BEAT_DWS-1:0]       nop;
+    logic [BEAT_DWS-1:0]       header;
+    logic [BEAT_DWS-1:0][10:0] tlp_end;
+    logic [BEAT_DWS-1:0]       late;
+    logic [SEQ_BITS-1:0]       seq;
+    logic                      index;
+
+    assign from_stage = stage_to_queue && (queue_fill == 2'(entry));
+
+    if (entry + 1 < QUEUE_DEPTH) begin : g_shift
+      assign shift = queue_pop && (queue_count > 2'(entry + 1));
+    end else begin : g_last
+      assign shift = 1'b0;
+    end
+
+    tlpchk_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (from_stage || shift),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (from_stage) begin
+        nop     <= stage_nop;
+        header  <= stage_header;
+        tlp_end <= stage_end;
+        late    <= stage_late;
+        seq     <= stage_seq;
+        index   <= stage_index;
+      end else begin
+        nop     <= queue_nop[(entry + 1) % QUEUE_DEPTH];
+        header  <= queue_header[(entry + 1) % QUEUE_DEPTH];
+        tlp_end <= queue_end[(entry + 1) % QUEUE_DEPTH];
+        late    <= queue_late[(entry + 1) % QUEUE_DEPTH];
+        seq     <= queue_seq[(entry + 1) % QUEUE_DEPTH];
+        index   <= queue_index[(entry + 1) % QUEUE_DEPTH];
+      end
+    end
+
+    assign queue_nop[entry]    = nop;
+    assign queue_header[entry] = header;
+    assign queue_end[entry]    = tlp_end;
+    assign queue_late[entry]   = late;
+    assign queue_seq[entry]    = seq;
+    assign queue_index[entry]  = index;
+  end
+
+  // Each slot of the walk input reads its own copy of the head select,
+  // kept apart with keep as for the input select
+  for (genvar slot = 0; slot < BEAT_DWS; slot++) begin : g_feed
+    logic select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= (queue_count_next != 2'd0);
+    end
+
+    assign feed_nop[slot]    = select ? queue_nop[0][slot]    : stage_nop[slot];
+    assign feed_header[slot] = select ? queue_header[0][slot] : stage_header[slot];
+    assign feed_end[slot]    = select ? queue_end[0][slot]    : stage_end[slot];
+  end
+
+  // ==========================================================================
   // Walk, tables and groups
   // ==========================================================================
 
@@ -372,10 +504,10 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .rst_n           (rst_n),
     .in_valid        (walk_in_valid),
     .in_ready        (walk_in_ready),
-    .in_beat         (stage_index),
-    .in_nop          (stage_nop),
-    .in_header       (stage_header),
-    .in_end          (stage_end),
+    .in_beat         (feed_index),
+    .in_nop          (feed_nop),
+    .in_header       (feed_header),
+    .in_end          (feed_end),
     .group_valid     (group_valid),
     .group_ready     (group_ready),
     .group_count     (group_count),
@@ -399,7 +531,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     if (!rst_n) begin
       side_count <= '0;
     end else begin
-      side_count <= side_count + 3'(stage_pass) - 3'(side_pop);
+      side_count <= side_count + 3'(walk_fire) - 3'(side_pop);
     end
   end
 
@@ -407,8 +539,8 @@ module tlpchk_extractor import tlpchk_pkg::*; (
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < SIDE_DEPTH; entry++) begin
-      if (stage_pass && (side_fill == 3'(entry))) begin
-        side[entry] <= {stage_seq, stage_index, stage_late};
+      if (walk_fire && (side_fill == 3'(entry))) begin
+        side[entry] <= {feed_seq, feed_index, feed_late};
       end else if (side_pop) begin
         side[entry] <= (entry + 1 < SIDE_DEPTH) ? side[(entry + 1) % SIDE_DEPTH] : side[entry];
       end
@@ -482,7 +614,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   end
 
   // The flit count needs the front clock until every flit has left egress
-  assign busy = stage_valid || (|read_held) || window_busy || walk_valid || load_valid ||
-                release_flit || (in_flight != '0);
+  assign busy = stage_valid || (queue_count != 2'd0) || (|read_held) || window_busy || walk_valid ||
+                load_valid || release_flit || (in_flight != '0);
 
 endmodule

@@ -31,31 +31,30 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   output logic                     clock_enable
 );
 
-  localparam int                   SLICES      = 4;
-  localparam int                   SLICE_BITS  = BEAT_DWS * 32 / SLICES;
-  localparam int                   POS_BITS    = HOLD_BITS + 2;
-  localparam logic [HOLD_BITS:0]   FULL_COUNT  = (HOLD_BITS+1)'(HOLD_FLITS);
-  localparam logic [POS_BITS-1:0]  ONE_BEAT    = 1;
-  localparam logic [POS_BITS-1:0]  TWO_BEATS   = 2;
-  localparam logic [POS_BITS-1:0]  THREE_BEATS = 3;
+  localparam int                   SLICES     = 4;
+  localparam int                   SLICE_BITS = BEAT_DWS * 32 / SLICES;
+  localparam int                   POS_BITS   = HOLD_BITS + 2;
+  localparam logic [HOLD_BITS:0]   FULL_COUNT = (HOLD_BITS+1)'(HOLD_FLITS);
+  localparam logic [POS_BITS-1:0]  ONE_BEAT   = 1;
+  localparam logic [POS_BITS-1:0]  TWO_BEATS  = 2;
 
   // Flit ring and waiting beats
   logic [HOLD_BITS:0]       write_flit;
   logic                     pending;
   logic [HOLD_BITS:0]       release_flit;
   logic [POS_BITS-1:0]      head;
-  logic                     skipped;
+  logic [1:0]               outstanding [2];
 
-  // Read candidates, one a set
-  logic [1:0]               candidate_valid;
-  logic [1:0]               candidate_head;
-  logic [HOLD_BITS-1:0]     candidate_address [2];
+  // Write phase and write buffer
+  logic                     phase;
+  logic                     buffer_valid;
+  logic [BEAT_DWS*32-1:0]   buffer_data;
 
-  // Cycle decisions
+  // Cycle accesses
+  logic [1:0]               taken;
+  logic                     buffer_load;
   logic [1:0]               write;
   logic [1:0]               read;
-  logic                     read_head;
-  logic                     read_next;
 
   // Next state
   logic [HOLD_BITS:0]       write_flit_next;
@@ -65,42 +64,40 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   logic [POS_BITS-1:0]      write_position;
   logic [POS_BITS-1:0]      write_position_next;
   logic [POS_BITS-1:0]      rewound_head;
-  logic [POS_BITS-1:0]      read_head_next;
   logic [POS_BITS-1:0]      head_next;
-  logic                     skipped_next;
   logic [POS_BITS-1:0]      unread_next;
-  logic [HOLD_BITS-1:0]     following_address;
   logic                     head_ready;
-  logic                     following_ready;
-  logic [1:0]               candidate_valid_next;
-  logic [1:0]               outstanding [2];
   logic [1:0]               outstanding_next [2];
-  logic [1:0]               candidate_head_next;
-  logic [HOLD_BITS-1:0]     candidate_address_next [2];
+  logic [1:0]               read_next;
+  logic [HOLD_BITS-1:0]     write_address;
+  logic [HOLD_BITS-1:0]     address_next [2];
   logic [HOLD_BITS:0]       backlog_next;
 
-  // Macro pins and read bus
+  // Macro pins and buses
   logic [1:0]               access;
   logic [HOLD_BITS-1:0]     address [2];
+  logic [BEAT_DWS*32-1:0]   write_data;
   logic [BEAT_DWS*32-1:0]   set_data [2];
 
   // ==========================================================================
   // Access decision
   // ==========================================================================
 
-  // A write always wins its set. The candidates were chosen in the previous
-  // cycle, so in this cycle only the write of the beat register decides
-  // between the head and the beat after it, which lies in the other set.
-  assign write[0] = beat_valid && !beat_index;
-  assign write[1] = beat_valid && beat_index;
+  // Set k is written only in the cycles of phase k and read only in the
+  // others, so a write never takes a read slot and reads can alternate the
+  // sets in every cycle. A beat registered in the other set's phase waits one
+  // cycle in the write buffer.
+  assign taken[0]    = beat_valid && !beat_index;
+  assign taken[1]    = beat_valid && beat_index;
+  assign buffer_load = beat_valid && (beat_index != phase);
 
+  // The buffered beat is written in the next cycle, its set's phase, so the
+  // buffer is free again for the beat registered then. Only a start that
+  // discards the buffered beat 0 can want the same set in that cycle, and it
+  // is written in its place at the same address.
   for (genvar set = 0; set < 2; set++) begin : g_decide
-    assign read[set] = candidate_valid[set] && !write[set] &&
-                       (candidate_head[set] || !(candidate_valid[1-set] && !write[1-set]));
+    assign write[set] = (phase == 1'(set)) && (buffer_valid || taken[set]);
   end
-
-  assign read_head = |(read & candidate_head);
-  assign read_next = |(read & ~candidate_head);
 
   // ==========================================================================
   // Flit ring
@@ -108,8 +105,8 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
 
   // The pending beat 0 holds the address at the write pointer. A discard
   // leaves the pointer, so the new beat 0 overwrites that address.
-  assign write_flit_next   = write_flit + (HOLD_BITS+1)'(write[1]);
-  assign pending_next      = write[0] || (pending && !write[1] && !beat_discard);
+  assign write_flit_next   = write_flit + (HOLD_BITS+1)'(taken[1]);
+  assign pending_next      = taken[0] || (pending && !taken[1] && !beat_discard);
   assign release_flit_next = release_flit + (HOLD_BITS+1)'(flit_release);
   assign count_next        = write_flit_next - release_flit_next + (HOLD_BITS+1)'(pending_next);
 
@@ -118,8 +115,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   // ==========================================================================
 
   // Positions count beats in stream order, flit address above the beat
-  // index. The waiting beats lie from the head to the write position, less
-  // the one beat after the head when it was read first.
+  // index. The waiting beats lie from the head to the write position.
   assign write_position      = {write_flit, pending};
   assign write_position_next = {write_flit_next, pending_next};
 
@@ -127,46 +123,34 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   // past the address that the new beat 0 takes
   assign rewound_head = (beat_discard && (head == write_position)) ? {write_flit, 1'b0} : head;
 
-  assign read_head_next = rewound_head + (skipped ? TWO_BEATS : ONE_BEAT);
-
   always_comb begin
-    head_next    = rewound_head;
-    skipped_next = skipped;
-    if (read_head) begin
-      head_next    = read_head_next;
-      skipped_next = 1'b0;
-    end else if (read_next) begin
-      skipped_next = 1'b1;
-    end
+    head_next = rewound_head + POS_BITS'(|read);
     if (beat_valid && direct) begin
       head_next = write_position_next;
     end
   end
 
-  assign unread_next       = write_position_next - head_next;
-  assign following_address = head_next[HOLD_BITS:1] + HOLD_BITS'(head_next[0]);
+  assign unread_next = write_position_next - head_next;
 
-  // A beat 0 is read only once its beat 1 is written, so that no read-back
-  // beat can be discarded
-  assign head_ready      = head_next[0] ? (unread_next >= ONE_BEAT) : (unread_next >= TWO_BEATS);
-  assign following_ready = !skipped_next && (head_next[0] ? (unread_next >= THREE_BEATS) : (unread_next >= TWO_BEATS));
+  // A beat 0 is read only once its beat 1 is registered, so that no read-back
+  // beat can be discarded. The parity keeps a beat from being read before it
+  // is written, as a buffered beat's write falls in its set's phase.
+  assign head_ready = head_next[0] ? (unread_next >= ONE_BEAT) : (unread_next >= TWO_BEATS);
 
-  // The front holds two read registers for each set. Each read counts
-  // against them until the front reports the beat taken, and a set is never
-  // read in two cycles in a row.
-  for (genvar set = 0; set < 2; set++) begin : g_candidate
-    logic head_set;
+  // Write address of the next cycle
+  assign write_address = buffer_load ? write_flit[HOLD_BITS-1:0] : write_flit_next[HOLD_BITS-1:0];
 
-    assign head_set = head_next[0] == 1'(set);
-
-    assign outstanding_next[set]       = outstanding[set] + 2'(read[set]) - 2'(read_taken[set]);
-    assign candidate_head_next[set]    = head_set;
-    assign candidate_valid_next[set]   = (outstanding_next[set] != 2'd2) && !read[set] && (head_set ? head_ready : following_ready);
-    assign candidate_address_next[set] = head_set ? head_next[HOLD_BITS:1] : following_address;
+  // Reads are decided a cycle ahead, for the set written in this cycle. The
+  // front holds two read registers for each set and returns one three cycles
+  // after each read, which lets a set be read in every other cycle.
+  for (genvar set = 0; set < 2; set++) begin : g_read_decide
+    assign outstanding_next[set] = outstanding[set] + 2'(read[set]) - 2'(read_taken[set]);
+    assign read_next[set]        = (phase == 1'(set)) && (head_next[0] == 1'(set)) && head_ready &&
+                                   (outstanding_next[set] != 2'd2);
+    assign address_next[set]     = (phase == 1'(set)) ? head_next[HOLD_BITS:1] : write_address;
   end
 
-  // Flits with a beat still waiting. The beat read first after the head is
-  // never the last waiting beat of its flit.
+  // Flits with a beat still waiting
   assign backlog_next = (unread_next == '0) ? '0 : (write_flit_next + (HOLD_BITS+1)'(pending_next)) - head_next[POS_BITS-1:1];
 
   // ==========================================================================
@@ -177,65 +161,77 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   // data is on the read bus and not yet in a read register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_flit      <= '0;
-      pending         <= 1'b0;
-      release_flit    <= '0;
-      head            <= '0;
-      skipped         <= 1'b0;
-      candidate_valid <= '0;
-      outstanding[0]  <= '0;
-      outstanding[1]  <= '0;
-      read_valid      <= '0;
-      waiting         <= 1'b0;
-      backlog         <= '0;
-      hold_full       <= 1'b0;
+      write_flit     <= '0;
+      pending        <= 1'b0;
+      release_flit   <= '0;
+      head           <= '0;
+      outstanding[0] <= '0;
+      outstanding[1] <= '0;
+      phase          <= 1'b0;
+      buffer_valid   <= 1'b0;
+      read           <= '0;
+      read_valid     <= '0;
+      waiting        <= 1'b0;
+      backlog        <= '0;
+      hold_full      <= 1'b0;
     end else begin
-      write_flit      <= write_flit_next;
-      pending         <= pending_next;
-      release_flit    <= release_flit_next;
-      head            <= head_next;
-      skipped         <= skipped_next;
-      candidate_valid <= candidate_valid_next;
-      outstanding[0]  <= outstanding_next[0];
-      outstanding[1]  <= outstanding_next[1];
-      read_valid      <= read;
-      waiting         <= (unread_next != '0) || read_head || read_next;
-      backlog         <= backlog_next;
-      hold_full       <= count_next == FULL_COUNT;
+      write_flit     <= write_flit_next;
+      pending        <= pending_next;
+      release_flit   <= release_flit_next;
+      head           <= head_next;
+      outstanding[0] <= outstanding_next[0];
+      outstanding[1] <= outstanding_next[1];
+      phase          <= !phase;
+      buffer_valid   <= buffer_load;
+      read           <= read_next;
+      read_valid     <= read;
+      waiting        <= (unread_next != '0) || (|read);
+      backlog        <= backlog_next;
+      hold_full      <= count_next == FULL_COUNT;
     end
   end
 
+  // Each set takes its address from its own register, placed by the set
   always_ff @(posedge clk) begin
-    candidate_head       <= candidate_head_next;
-    candidate_address[0] <= candidate_address_next[0];
-    candidate_address[1] <= candidate_address_next[1];
+    address[0] <= address_next[0];
+    address[1] <= address_next[1];
   end
 
-  // The write opens the gate from the beat register, and a read only from a
-  // candidate registered in the previous cycle
-  assign clock_enable = beat_valid || (|candidate_valid);
+  // The write opens the gate from the beat register or the buffer, and a
+  // read from its register
+  assign clock_enable = beat_valid || buffer_valid || (|read);
+
+  // ==========================================================================
+  // Write buffer
+  // ==========================================================================
+
+  // The buffer loads on the set 0 clock, whose gate is open in every cycle
+  // with a beat, and its beat is needed in the next cycle only
+  always_ff @(posedge set0_clk) begin
+    buffer_data <= beat_data;
+  end
+
+  // Each slice takes its write select from its own copy of the buffer flag.
+  // A discarding start replaces the buffered beat 0 in its write.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_write
+    localparam int LOW = slice * SLICE_BITS;
+
+    logic buffer_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      buffer_select <= buffer_load;
+    end
+
+    assign write_data[LOW +: SLICE_BITS] = (buffer_select && !beat_discard) ? buffer_data[LOW +: SLICE_BITS] : beat_data[LOW +: SLICE_BITS];
+  end
 
   // ==========================================================================
   // Macro access
   // ==========================================================================
 
-  // Each set takes its write address from its own copy of the write
-  // pointer, placed by the set. The copies are kept apart with keep, because
-  // synthesis merges equal flops otherwise.
   for (genvar set = 0; set < 2; set++) begin : g_access
-    logic [HOLD_BITS-1:0] write_copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_copy <= '0;
-      end else begin
-        write_copy <= write_flit_next[HOLD_BITS-1:0];
-      end
-    end
-
-    assign access[set]  = write[set] || read[set];
-    assign address[set] = write[set] ? write_copy : candidate_address[set];
+    assign access[set] = write[set] || read[set];
   end
 
   // ==========================================================================
@@ -250,7 +246,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[0]),
     .we         (write[0]),
     .addr       (address[0]),
-    .write_data (beat_data[0*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[0*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[0][0*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -259,7 +255,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[0]),
     .we         (write[0]),
     .addr       (address[0]),
-    .write_data (beat_data[1*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[1*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[0][1*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -268,7 +264,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[0]),
     .we         (write[0]),
     .addr       (address[0]),
-    .write_data (beat_data[2*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[2*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[0][2*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -277,7 +273,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[0]),
     .we         (write[0]),
     .addr       (address[0]),
-    .write_data (beat_data[3*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[3*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[0][3*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -286,7 +282,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[1]),
     .we         (write[1]),
     .addr       (address[1]),
-    .write_data (beat_data[0*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[0*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[1][0*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -295,7 +291,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[1]),
     .we         (write[1]),
     .addr       (address[1]),
-    .write_data (beat_data[1*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[1*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[1][1*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -304,7 +300,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[1]),
     .we         (write[1]),
     .addr       (address[1]),
-    .write_data (beat_data[2*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[2*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[1][2*SLICE_BITS +: SLICE_BITS])
   );
 
@@ -313,7 +309,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
     .ce         (access[1]),
     .we         (write[1]),
     .addr       (address[1]),
-    .write_data (beat_data[3*SLICE_BITS +: SLICE_BITS]),
+    .write_data (write_data[3*SLICE_BITS +: SLICE_BITS]),
     .read_data  (set_data[1][3*SLICE_BITS +: SLICE_BITS])
   );
 
