@@ -200,8 +200,8 @@ R30    With a whole entry freed only after its beat 1   serious   Each entry hal
        moves, a read-back flit of four TLPs holds its             has moved, and the next read of that set    20-cycle ``eg_ready`` stall,
        entry nine cycles, so four entries read 0.444              is issued so that its data lands on the     ``BACKLOG`` back to zero
        flits a cycle against 0.471 arriving, and the              edge of the move. The read path keeps one
-       backlog never drains after a stall.                        flit every two cycles, so the header-credit
-                                                                  bounds stand.
+       backlog never drains after a stall.                        flit every two cycles, so the
+                                                                  header-credit bounds stand.
 R31    A four-TLP flit followed by a three-TLP flit     moderate  The move bus serves flits in order, and a   workload run with back-to-back
        needs the move bus for two beats in one cycle.             beat 0 waits while an older beat 1 moves.   four-TLP and three-TLP flits
 R32    In a cycle without writes both sets are read     moderate  One set is read a cycle, set 0 first, on    cut count on the placed
@@ -310,11 +310,11 @@ plan section 12 carries each fix.
 =====  ===============================================  ========  ==========================================  ================================
 ID     Failing case                                     Severity  Fix                                         Cover
 =====  ===============================================  ========  ==========================================  ================================
-R51    After a stall at the line rate, a read that      serious   One read register for each set, taken by    stalls run, 20-beat stall at the
-       skips to the other set brings beat 1 of a                  decode in stream order.                     line rate with an idle input
-       flit to the single read register ahead of its                                                          cycle at each write phase
-       beat 0, and the walk stops or takes the beats
-       out of order.
+R51    After a stall at the line rate, a read that      serious   Two read registers for each set, taken by   stalls run, 20-beat stall at the
+       skips to the other set brings beat 1 of a                  decode in stream order, and a fixed write   line rate with an idle input
+       flit to the single read register ahead of its              phase (a one-beat write buffer), so that    cycle at each write phase
+       beat 0, and the walk stops or takes the beats              waiting beats are read in stream order,
+       out of order.                                              one a cycle.
 R52    A waiting beat 0 read back in the cycle before   serious   A waiting beat 0 is read only once its      frame run, a new start in the
        a new flit start discards it enters the front              beat 1 has been registered.                 cycle of a read-back and in the
        after the discard, and the walk waits for its                                                          cycle after
@@ -333,15 +333,16 @@ R55    Interface section 5.3 gives ``LANES`` as 3, so   moderate  Sections 5.3 a
        four-lane RTL.                                             changes and updated for four lanes.         and log word 4
 R56    Three flits of five TLPs in beat 0 put the walk  moderate  The 14-cycle limit is stated for beats of   groups run, dense flits ahead of
        one cycle behind each, the four window entries             at most four starts, and a fifth window     a one-TLP flit
-       fill, and a one-TLP flit behind them leaves                entry keeps one extra group cycle off the
-       after 15 cycles.                                           read path.
+       fill, and a one-TLP flit behind them leaves                entry with a queue of two decoded beats
+       after 15 cycles.                                           keeps one extra group cycle off the read
+                                                                  path.
 R57    A mark stage loaded from the head record while   serious   Marks are formed once a flit is complete,   stalls run, ``eg_ready`` low for
        ``eg_ready`` is low overwrites the marks of the            by a pointer of their own, and stored       one and two cycles at each beat
        beat waiting in it, or, recomputed every                   with the capture entry.                     position at the line rate
        cycle, halves the egress rate.
-R58    Six capture entries pass six beats in seven      moderate  An entry freed by the output register's     workload run, ``BACKLOG`` and
-       cycles unless an entry freed by the output                 load can take a move in the same cycle.     ``OVERFLOW_COUNT`` at zero
-       load can be loaded in the same cycle, and the
+R58    Six capture entries pass six beats in seven      moderate  Seven capture entries, with ``move_ready``  workload run, ``BACKLOG`` and
+       cycles unless an entry freed by the output                 from a flop, so that ``eg_ready`` does not  ``OVERFLOW_COUNT`` at zero
+       load can be loaded in the same cycle, and the              reach the front.
        hold buffer then fills at the line rate.
 R59    With 64 flits held, a new start that discards a  minor     The discarded flit's address is released    stalls run, a start that discards
        waiting beat 0 is refused by one section and               before the overflow test, so the new flit   beat 0 with 64 flits held
@@ -354,6 +355,15 @@ R61    The track count of 12,000 at the cuts ignores    minor     Cuts are count
        the three beat buses take about 0.6 of the
        tracks that are left.
 =====  ===============================================  ========  ==========================================  ================================
+
+The fixes of R51, R56 and R58 above are those that were built. The
+out-of-order read first chosen for R51 lost a read slot at each idle input
+cycle, because the credit of the read registers returns three cycles after a
+read, and a backlog then never drained (bench, dense run); the fixed write
+phase replaced it. A move that ``eg_ready`` decided in the same cycle would
+have reached the front's move logic from the port, so ``move_ready`` is a
+flop and egress has a seventh entry. The walk's three stages add one cycle,
+so a beat leaves 12 cycles after it was presented.
 
 The reviewer found no failing case for back-to-back flits with at most four
 starts in each beat (11 cycles), isolated flits with idle cycles between beats

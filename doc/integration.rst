@@ -42,20 +42,22 @@ port must advertise credits within the bounds below.
 ==============================  ==============  =================================================
 Bound                           Value           Reason
 ==============================  ==============  =================================================
-flits between the first         55              64 hold-buffer entries less a margin of 9, with
-ingress beat and the last                       credits returned only for beats transferred at
-egress transfer                                 egress
-beats after ``eg_ready`` falls  96 (48 flits)   follows from the bound above with the 7 flits
-                                                that the pipeline holds at line rate
-header credits                  128             a flit of 19 TLPs takes seven walk cycles, five
-                                                more than it takes to arrive, so 128 TLPs in
-                                                such flits add at most 34 cycles, a backlog
-                                                of 17 flits within the bound above
+flits between the first         53              a flit holds a hold-buffer place from its beat 0
+ingress beat and the last                       until its beat 1 is passed on towards egress, and
+egress transfer                                 up to four flits lie beyond the hold buffer, with
+                                                credits returned only for beats transferred at
+                                                egress
+beats after ``eg_ready`` falls  96 (48 flits)   follows from the bound above with the five flits
+                                                that the block holds at line rate
+header credits                  128             a beat of 11 TLPs takes three group cycles, two
+                                                more than it takes to arrive, so 128 TLPs in such
+                                                beats add at most 24 cycles, a backlog of 12
+                                                flits within the bound above
 ==============================  ==============  =================================================
 
-A flit that completes with the hold buffer full is discarded and counted in
-``OVERFLOW_COUNT``. Framing is then not recovered until a reset, so the bounds
-must hold.
+A flit whose beat 0 is taken with the hold buffer full is discarded with its
+beat 1 and counted in ``OVERFLOW_COUNT``. Framing is then not recovered until
+a reset, so the bounds must hold.
 
 4 Power
 =======
