@@ -78,11 +78,13 @@ module tlpchk import tlpchk_pkg::*; (
 
   // Hold buffer
   logic                              direct;
+  logic                              bypass;
   logic                              flit_release;
   logic [1:0]                        read_taken;
   logic [1:0]                        read_valid;
   logic [BEAT_DWS*32-1:0]            read_data;
   logic                              waiting;
+  logic                              all_read;
   logic [HOLD_BITS:0]                backlog;
   logic                              hold_full;
   logic                              hold_clock_enable;
@@ -233,11 +235,13 @@ module tlpchk import tlpchk_pkg::*; (
     .beat_data    (beat_data),
     .beat_discard (beat_discard),
     .direct       (direct),
+    .bypass       (bypass),
     .flit_release (flit_release),
     .read_taken   (read_taken),
     .read_valid   (read_valid),
     .read_data    (read_data),
     .waiting      (waiting),
+    .all_read     (all_read),
     .backlog      (backlog),
     .hold_full    (hold_full),
     .clock_enable (hold_clock_enable)
@@ -256,7 +260,9 @@ module tlpchk import tlpchk_pkg::*; (
     .beat_data     (beat_data),
     .beat_discard  (beat_discard),
     .direct        (direct),
+    .bypass        (bypass),
     .waiting       (waiting),
+    .all_read      (all_read),
     .read_valid    (read_valid),
     .read_data     (read_data),
     .read_taken    (read_taken),

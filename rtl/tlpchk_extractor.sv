@@ -14,9 +14,11 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   input  logic [BEAT_DWS*32-1:0]              beat_data,
   input  logic                                beat_discard,
   output logic                                direct,
+  output logic                                bypass,
 
   // Hold-buffer read-back
   input  logic                                waiting,
+  input  logic                                all_read,
   input  logic [1:0]                          read_valid,
   input  logic [BEAT_DWS*32-1:0]              read_data,
   output logic [1:0]                          read_taken,
@@ -64,17 +66,23 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic [BEAT_DWS*32-1:0]              read_beat [2][2];
   logic [1:0]                          read_count [2];
   logic [1:0]                          read_count_next [2];
-  logic [1:0]                          read_in;
   logic [1:0]                          read_out;
-  logic [1:0]                          read_in_next;
   logic [1:0]                          read_out_next;
   logic [1:0]                          read_take;
+  logic [1:0]                          read_slot;
+  logic [1:0]                          slot_busy;
+  logic [1:0]                          room;
+  logic [1:0]                          beat_load;
+  logic [1:0]                          read_left [2];
 
   // Input select
   logic                                expect_index;
   logic                                expect_index_next;
   logic [1:0]                          read_next;
   logic                                beat_eligible;
+  logic                                pending_read;
+  logic                                replace;
+  logic                                head_blocked;
   logic                                candidate_valid;
   logic                                candidate_index;
   logic [BEAT_DWS*32-1:0]              candidate_data;
@@ -176,47 +184,66 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // Read registers
   // ==========================================================================
 
-  // Each set has two read registers in a ring, so a beat read ahead of the
-  // head waits for its turn. The hold buffer counts its reads of a set
-  // against the two registers and frees one on each read_taken pulse, and
-  // two registers let it read a set in every other cycle.
+  // Each set has two read registers, and read_out names the one that holds
+  // the older beat. A read lands in a free register, and a beat from the beat
+  // bus loads only register 1, so that a read and a bus beat can load one set
+  // in the same cycle with a single 2:1 select. The hold buffer counts reads
+  // and bus loads of a set against the two registers and frees one on each
+  // read_taken pulse.
   for (genvar set = 0; set < 2; set++) begin : g_read
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      logic                   read_clk;
-      logic [BEAT_DWS*32-1:0] data;
+    logic                   read_clk_0;
+    logic                   read_clk_1;
+    logic [BEAT_DWS*32-1:0] data_0;
+    logic [BEAT_DWS*32-1:0] data_1;
 
-      tlpchk_clock_gate u_entry_gate_read (
-        .clk         (clk),
-        .enable      (read_valid[set] && (read_in[set] == 1'(slot))),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-      );
+    assign read_slot[set] = (read_count[set] != 2'd0) && !read_out[set];
+    assign slot_busy[set] = (read_count[set] == 2'd2) || ((read_count[set] == 2'd1) && read_out[set]);
+    assign room[set]      = !slot_busy[set] && !(read_valid[set] && (read_count[set] != 2'd0));
 
-      always_ff @(posedge read_clk) begin
-        data <= read_data;
-      end
+    tlpchk_clock_gate u_entry_gate_read_0 (
+      .clk         (clk),
+      .enable      (read_valid[set] && !read_slot[set]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk_0)
+    );
 
-      assign read_beat[set][slot] = data;
+    tlpchk_clock_gate u_entry_gate_read_1 (
+      .clk         (clk),
+      .enable      ((read_valid[set] && read_slot[set]) || beat_load[set]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk_1)
+    );
+
+    always_ff @(posedge read_clk_0) begin
+      data_0 <= read_data;
     end
 
+    // The select comes from flops only, so beat_data passes one 2:1 select
+    always_ff @(posedge read_clk_1) begin
+      data_1 <= (read_valid[set] && read_slot[set]) ? read_data : beat_data;
+    end
+
+    assign read_beat[set][0] = data_0;
+    assign read_beat[set][1] = data_1;
+
+    // Older beat after the take and the loads
+    assign read_left[set]       = read_count[set] - 2'(read_take[set]);
     assign read_held[set]       = read_count[set] != 2'd0;
-    assign read_count_next[set] = read_count[set] + 2'(read_valid[set]) - 2'(read_take[set]);
+    assign read_count_next[set] = read_left[set] + 2'(read_valid[set]) + 2'(beat_load[set] && !replace);
     assign read_held_next[set]  = read_count_next[set] != 2'd0;
-    assign read_in_next[set]    = read_in[set] ^ read_valid[set];
-    assign read_out_next[set]   = read_out[set] ^ read_take[set];
+    assign read_out_next[set]   = (read_left[set] != 2'd0) ? (read_out[set] ^ read_take[set]) :
+                                  (read_valid[set] ? read_slot[set] : 1'b1);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_count[0] <= '0;
       read_count[1] <= '0;
-      read_in       <= '0;
       read_out      <= '0;
       read_taken    <= '0;
     end else begin
       read_count[0] <= read_count_next[0];
       read_count[1] <= read_count_next[1];
-      read_in       <= read_in_next;
       read_out      <= read_out_next;
       read_taken    <= read_take;
     end
@@ -229,7 +256,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // Beats enter in stream order, which alternates beat 0 and beat 1. The
   // ingress beat is taken directly only when no earlier beat waits, is being
   // read or lies in a read register.
-  assign read_next[0]    = read_held[0] && !expect_index;
+  assign read_next[0]    = read_held[0] && !expect_index && !head_blocked;
   assign read_next[1]    = read_held[1] && expect_index;
   assign beat_eligible   = beat_valid && !waiting && !(|read_valid) && !(|read_held);
   assign candidate_valid = (|read_next) || beat_eligible;
@@ -252,16 +279,37 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   assign read_take   = {2{enter}} & read_next;
   assign direct      = enter && !(|read_next);
 
+  // Once every earlier beat has had its read, a beat that cannot enter
+  // directly loads register 1 of its set from the beat bus instead of waiting
+  // for a read of its own. A start that discards a beat 0 held there takes
+  // its register and its credit. Any other discarding start waits, so that
+  // the hold buffer counts a credit for each bypass without a discard.
+  assign replace   = beat_valid && beat_discard && pending_read;
+  assign beat_load = {2{bypass}} & {beat_index, !beat_index};
+
+  always_comb begin
+    bypass = replace;
+    if (beat_valid && !beat_discard && !beat_eligible && all_read && room[beat_index]) begin
+      bypass = 1'b1;
+    end
+  end
+
+  // A beat 0 that took the beat bus waits in its register for its beat 1,
+  // which comes next on the bus, so that a discard never reaches the walk
+  assign head_blocked = pending_read && (read_count[0] == 2'd1) && !(beat_valid && beat_index);
+
   assign expect_index_next = enter ? !candidate_index : (expect_index && !discard_front);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_index <= 1'b0;
       pending      <= 1'b0;
+      pending_read <= 1'b0;
     end else begin
       expect_index <= expect_index_next;
       if (beat_valid) begin
-        pending <= direct && !beat_index;
+        pending      <= direct && !beat_index;
+        pending_read <= bypass && !beat_index;
       end
     end
   end

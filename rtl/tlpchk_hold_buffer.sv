@@ -15,6 +15,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
   input  logic [BEAT_DWS*32-1:0]   beat_data,
   input  logic                     beat_discard,
   input  logic                     direct,
+  input  logic                     bypass,
 
   // Flit release from the front
   input  logic                     flit_release,
@@ -26,6 +27,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
 
   // Status and gate enable
   output logic                     waiting,
+  output logic                     all_read,
   output logic [HOLD_BITS:0]       backlog,
   output logic                     hold_full,
   output logic                     clock_enable
@@ -52,6 +54,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
 
   // Cycle accesses
   logic [1:0]               taken;
+  logic [1:0]               loaded;
   logic                     buffer_load;
   logic [1:0]               write;
   logic [1:0]               read;
@@ -125,7 +128,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
 
   always_comb begin
     head_next = rewound_head + POS_BITS'(|read);
-    if (beat_valid && direct) begin
+    if (beat_valid && (direct || bypass)) begin
       head_next = write_position_next;
     end
   end
@@ -142,9 +145,15 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
 
   // Reads are decided a cycle ahead, for the set written in this cycle. The
   // front holds two read registers for each set and returns one three cycles
-  // after each read, which lets a set be read in every other cycle.
+  // after each read, which lets a set be read in every other cycle. A beat
+  // that the front loads from the beat bus into a read register takes a
+  // credit as a read does, except for a start that takes the register of the
+  // beat 0 it discards.
+  assign loaded[0] = beat_valid && bypass && !beat_discard && !beat_index;
+  assign loaded[1] = beat_valid && bypass && !beat_discard && beat_index;
+
   for (genvar set = 0; set < 2; set++) begin : g_read_decide
-    assign outstanding_next[set] = outstanding[set] + 2'(read[set]) - 2'(read_taken[set]);
+    assign outstanding_next[set] = outstanding[set] + 2'(read[set]) + 2'(loaded[set]) - 2'(read_taken[set]);
     assign read_next[set]        = (phase == 1'(set)) && (head_next[0] == 1'(set)) && head_ready &&
                                    (outstanding_next[set] != 2'd2);
     assign address_next[set]     = (phase == 1'(set)) ? head_next[HOLD_BITS:1] : write_address;
@@ -172,6 +181,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
       read           <= '0;
       read_valid     <= '0;
       waiting        <= 1'b0;
+      all_read       <= 1'b1;
       backlog        <= '0;
       hold_full      <= 1'b0;
     end else begin
@@ -186,6 +196,7 @@ module tlpchk_hold_buffer import tlpchk_pkg::*; (
       read           <= read_next;
       read_valid     <= read;
       waiting        <= (unread_next != '0) || (|read);
+      all_read       <= (unread_next == '0) || ((unread_next == ONE_BEAT) && (|read_next));
       backlog        <= backlog_next;
       hold_full      <= count_next == FULL_COUNT;
     end
