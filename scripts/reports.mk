@@ -31,34 +31,49 @@ cell-report:
 xcheck:
 	python3 scripts/xcheck.py --work $(REPORT_WORK)/xcheck
 
-# The walk's done and jump columns select over every entry for every
-# position. This proves from a start of zeros that each table entry points
-# forward, so the terms for a lower position never act; the mutant check's
-# own proof gives up on them within its time limit.
-WALK_PROOF_FILES = rtl/tlpchk_pkg.sv rtl/tlpchk_clock_gate.sv rtl/tlpchk_decode.sv rtl/tlpchk_scan.sv \
-                   tests/walk_tables_proof.sv
-
-WALK_PROOF_HOP   ?= 3
-WALK_PROOF_STEPS = read_slang --top walk_tables_proof -G HOP=$(WALK_PROOF_HOP) --single-unit --ignore-timing --unroll-limit 100000 \
-                   $(WALK_PROOF_FILES); proc; flatten; opt -fast; clk2fflogic; opt_clean; \
-                   sat -tempinduct -prove holds 1 -set-init-zero -maxsteps 4 -verify
+# The segmented walk against the reference walk of tests/walk_proof.sv, in
+# stages that run side by side and must all pass (the file lists them). A
+# stage that runs out of time counts as a failure.
+WALK_PROOF_FILES   = rtl/tlpchk_walk.sv tests/walk_proof.sv
+WALK_PROOF_STAGES  ?= 0 1 2 3 4
+WALK_PROOF_SLIP    ?= 0
+WALK_PROOF_TIMEOUT ?= 600
 
 walk-proof:
-	@mkdir -p $(REPORT_WORK)
-	@if yosys -q -l $(REPORT_WORK)/walk_proof.log -p '$(WALK_PROOF_STEPS)' > /dev/null 2>&1; then \
-	  echo "PASS walk_tables_forward"; \
+	@rm -rf $(REPORT_WORK)/walk_proof
+	@mkdir -p $(REPORT_WORK)/walk_proof
+	@{ printf '[tasks]\n'; \
+	   for stage in $(WALK_PROOF_STAGES); do printf 'stage%s\n' $$stage; done; \
+	   printf '[options]\nmode bmc\ndepth 4\ntimeout %s\n' $(WALK_PROOF_TIMEOUT); \
+	   printf '[engines]\nsmtbmc yices\n[script]\n'; \
+	   for stage in $(WALK_PROOF_STAGES); do \
+	     printf 'stage%s: read_slang --unroll-limit 100000 --top walk_proof -G STAGE=%s -G END_SLIP=%s %s\n' \
+	       $$stage $$stage $(WALK_PROOF_SLIP) "$(notdir $(WALK_PROOF_FILES))"; \
+	   done; \
+	   printf 'prep -top walk_proof\n[files]\n'; \
+	   for file in $(WALK_PROOF_FILES); do printf '%s\n' $(CURDIR)/$$file; done; \
+	 } > $(REPORT_WORK)/walk_proof/walk_proof.sby
+	@cd $(REPORT_WORK)/walk_proof && timeout $$(( $(WALK_PROOF_TIMEOUT) + 120 )) \
+	  sby -f -j 6 walk_proof.sby > walk_proof.log 2>&1; \
+	status=0; \
+	for stage in $(WALK_PROOF_STAGES); do \
+	  result=$$(cat walk_proof_stage$$stage/status 2>/dev/null | cut -d' ' -f1); \
+	  echo "stage $$stage: $${result:-NONE} ($$(grep -ao 'Elapsed clock time.*' walk_proof_stage$$stage/logfile.txt 2>/dev/null | grep -o '[0-9]*)$$' | tr -d ')') s)"; \
+	  [ "$$result" = PASS ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "PASS walk_proof"; \
 	else \
-	  echo "FAIL walk_tables_forward: see $(REPORT_WORK)/walk_proof.log"; exit 1; \
+	  echo "FAIL walk_proof: see $(REPORT_WORK)/walk_proof"; exit 1; \
 	fi
 
-# A bound of four DWs is false (a three-DW header ends three DWs on), so the
-# proof must fail on it.
+# An end mark one slot late in the reference must fail the proof
 walk-proof-selftest:
-	@if $(MAKE) --no-print-directory walk-proof WALK_PROOF_HOP=4 REPORT_WORK=$(REPORT_WORK)/walk_bad > /dev/null 2>&1; then \
-	  echo "selftest: the walk proof passed with a bound of four DWs"; exit 1; \
+	@if $(MAKE) --no-print-directory walk-proof WALK_PROOF_SLIP=1 WALK_PROOF_STAGES=1 REPORT_WORK=$(REPORT_WORK)/walk_bad > /dev/null 2>&1; then \
+	  echo "selftest: the walk proof passed with end marks one slot late"; exit 1; \
 	fi
-	@grep -q "proof did fail" $(REPORT_WORK)/walk_bad/walk_proof.log || { echo "selftest: no failed induction in the bad walk proof log"; exit 1; }
-	@echo "selftest: the walk proof failed with a bound of four DWs, as expected"
+	@grep -aq "Assert failed" $(REPORT_WORK)/walk_bad/walk_proof/walk_proof.log || { echo "selftest: no failed assertion in the bad walk proof log"; exit 1; }
+	@echo "selftest: the walk proof failed with end marks one slot late, as expected"
 
 reports-selftest:
 	REPORT_WORK=$(REPORT_WORK) bash scripts/report_selftest.sh

@@ -30,6 +30,8 @@ module tlpchk_tb;
   localparam int DRAIN_CYCLES   = 4000;
   localparam int PRINT_LIMIT    = 25;
   localparam int ISOLATION_GAP  = 40;
+  localparam int LINE_FLITS     = 560;
+  localparam int LINE_STEPS     = 24;
   localparam int RESET_HCLK     = 4;
   localparam int RESET_LINK     = 4;
   localparam real HCLK_NS       = 2.5;
@@ -294,9 +296,13 @@ module tlpchk_tb;
   bit            line_stalls     = 1'b0;
   bit            line_seen [2][2];
   int            line_gaps       = 0;
+  int            line_checked    = 0;
+  int            line_short      = 0;
   int            after_left      = 0;
   int            after_length    = 0;
   int            after_position  = 0;
+  int            after_first     = 0;
+  int            after_cycles    = 0;
   bit            latency_on      = 1'b0;
   bit            latency_checked = 1'b0;
   bit            r5_on           = 1'b0;
@@ -480,6 +486,19 @@ module tlpchk_tb;
     end
   endfunction
 
+  // A beat is there to send once it would have left under the 12-cycle
+  // rule, counted for a beat 0 from one cycle before its beat 1
+  function automatic bit beat_due(int k);
+    int first;
+    if (k >= exp_count || pres_cycle[k] < 0) return 1'b0;
+    first = pres_cycle[k];
+    if (k % 2 == 0) begin
+      if (pres_cycle[k + 1] < 0) return 1'b0;
+      if (pres_cycle[k + 1] - 1 > first) first = pres_cycle[k + 1] - 1;
+    end
+    return cycle - first >= LATENCY_CYCLES;
+  endfunction
+
   function automatic void take_egress(logic [1151:0] actual);
     int k = out_count;
     int raw;
@@ -592,8 +611,9 @@ module tlpchk_tb;
         if (eg_valid && eg_ready) take_egress(egress_now);
         if (err_valid) take_error();
 
-        // Stall coverage by length and by the beat held. At the line rate a
-        // stall of one or two cycles must be followed by a beat a cycle.
+        // Stall coverage by length and by the beat held. At the line rate,
+        // with no backlog ahead of the stall, a stall of one or two cycles
+        // must be followed by a beat a cycle.
         if (!eg_ready) begin
           if (stall_length == 0) begin
             stall_on_beat  = eg_valid;
@@ -608,18 +628,26 @@ module tlpchk_tb;
               after_left     = 4;
               after_length   = stall_length;
               after_position = stall_position;
+              after_first    = out_count - int'(eg_valid);
+              after_cycles   = 0;
             end
           end
           stall_length = 0;
           if (after_left > 0) begin
-            if (eg_valid) begin
-              after_left = after_left - 1;
-              if (after_left == 0) line_seen[after_length - 1][after_position] = 1'b1;
-            end else begin
-              fail($sformatf("no egress beat %0d cycles after a %0d-cycle stall on beat %0d at the line rate",
-                             4 - after_left, after_length, after_position));
+            after_cycles = after_cycles + 1;
+            after_left   = after_left - 1;
+            if (out_count - after_first < after_cycles && !beat_due(out_count)) begin
+              line_short = line_short + 1;
+              after_left = 0;
+            end else if (out_count - after_first < after_cycles) begin
+              fail($sformatf("%0d egress beats in %0d cycles of eg_ready high after a %0d-cycle stall on beat %0d at the line rate, expected %0d (beat %0d held, beat %0d presented at cycle %0d)",
+                             out_count - after_first, after_cycles, after_length, after_position, after_cycles,
+                             after_first, out_count, pres_cycle[out_count]));
               line_gaps  = line_gaps + 1;
               after_left = 0;
+            end else if (after_left == 0) begin
+              line_seen[after_length - 1][after_position] = 1'b1;
+              line_checked = line_checked + 1;
             end
           end
         end
@@ -2023,13 +2051,19 @@ module tlpchk_tb;
     check_all("stalls release between beats");
 
     // R57: eg_ready low for one and two cycles on either beat at the line
-    // rate, each followed by a beat a cycle
+    // rate, each followed by a beat a cycle. A stall leaves as many beats
+    // behind as it lasted, and egress gains one back at each idle input
+    // cycle, one in 17. Each stall is therefore followed by at least 17
+    // cycles of eg_ready high per stall cycle, so that no backlog builds up
+    // and every beat after a stall has been judged before it reaches egress.
+    // Beats arrive at the full line rate here, not at the random rate of the
+    // rest of the run.
     clear_traffic();
     empty_log("stalls");
-    append_read_flits(200, 1000, 8, 0);
+    append_read_flits(LINE_FLITS, 1000, 8, 0);
     count = 0;
-    for (int step = 0; step < 32; step++) begin
-      sched_level[count] = 1'b1; sched_length[count] = 6 + step % 5; count++;
+    for (int step = 0; step < LINE_STEPS; step++) begin
+      sched_level[count] = 1'b1; sched_length[count] = 17 * 2 + 6 + step % 7; count++;
       sched_level[count] = 1'b0; sched_length[count] = 1 + step % 2; count++;
     end
     sched_level[count]  = 1'b1;
@@ -2038,16 +2072,24 @@ module tlpchk_tb;
     for (int length = 0; length < 2; length++) begin
       for (int position = 0; position < 2; position++) line_seen[length][position] = 1'b0;
     end
-    line_gaps   = 0;
-    sched_count = count;
-    sched_pos   = 0;
-    sched_used  = 0;
-    ready_mode  = READY_SCHEDULE;
-    line_stalls = 1'b1;
+    line_gaps       = 0;
+    line_checked    = 0;
+    line_short      = 0;
+    sched_count     = count;
+    sched_pos       = 0;
+    sched_used      = 0;
+    ready_mode      = READY_SCHEDULE;
+    line_stalls     = 1'b1;
+    input_pct       = 100;
+    stall_full_rate = 1'b0;
     release_traffic();
+    while (sched_pos < count - 1) @(negedge link_clk);
+    if (stim_pos >= stim_limit) fail("stalls: traffic at the line rate ended before the last short stall");
     check_all("stalls short stalls at the line rate");
     line_stalls = 1'b0;
     ready_mode  = READY_HIGH;
+    $display("stalls: %0d short stalls at the line rate followed by four beats in four cycles, %0d not, %0d with a later beat not yet due",
+             line_checked, line_gaps, line_short);
     for (int length = 0; length < 2; length++) begin
       for (int position = 0; position < 2; position++) begin
         if (!line_seen[length][position]) begin
@@ -2055,6 +2097,35 @@ module tlpchk_tb;
         end
       end
     end
+
+    // Short stalls every 7 to 12 cycles at the line rate. Egress takes fewer
+    // beats than arrive, so a backlog builds up and a beat at the head may
+    // wait for the verdicts of its flit. Only the beats, marks and records
+    // are checked here.
+    clear_traffic();
+    empty_log("stalls");
+    append_read_flits(200, 1600, 8, 0);
+    count = 0;
+    for (int step = 0; step < 32; step++) begin
+      sched_level[count] = 1'b1; sched_length[count] = 6 + step % 5; count++;
+      sched_level[count] = 1'b0; sched_length[count] = 1 + step % 2; count++;
+    end
+    sched_level[count]  = 1'b1;
+    sched_length[count] = 1_000_000;
+    count++;
+    sched_count = count;
+    sched_pos   = 0;
+    sched_used  = 0;
+    ready_mode  = READY_SCHEDULE;
+    release_traffic();
+    while (sched_pos < count - 1) @(negedge link_clk);
+    ahb_read(ADDR_BACKLOG, data, error);
+    $display("stalls: BACKLOG %0d after short stalls every 7 to 12 cycles at the line rate", data);
+    if (error || data == 0) fail($sformatf("stalls: BACKLOG %0d (error %0d) after short stalls every 7 to 12 cycles, expected a backlog", data, error));
+    check_all("stalls short stalls behind a backlog");
+    ready_mode      = READY_HIGH;
+    input_pct       = 50;
+    stall_full_rate = 1'b1;
 
     // R53: stalls of one to six cycles on either beat, with an idle input
     // cycle ahead of beat 0, then of beat 1, of every second flit, so that

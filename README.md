@@ -80,7 +80,7 @@ The test command is `make ci`, which `.ci/run` calls after it installs the packa
 | `make clock-report`, `make cell-report` | insertion, skew, gate levels, gated share and gate-enable setup, at SS and FF; utilization, SLVT share and hold-buffer share |
 | `make scan-shift`, `make scan-shift-selftest` | the shift simulation through every chain of the final netlist, and its failure on a damaged chain list |
 | `make xcheck`, `make reports-selftest` | the four-state simulation after reset, and the report scripts' failure on their bad cases |
-| `make walk-proof`, `make walk-proof-selftest` | the induction proof that every walk table entry points forward, and its failure on a bound one DW too far |
+| `make walk-proof`, `make walk-proof-selftest` | the proof that one beat of the segmented walk gives the reference walk's marks and carried state, in five stages, and its failure on end marks one slot late |
 | `make check-pin-tracks-selftest` | the macro pin track check's failure on a macro moved 6 nm |
 | `make feed-points` | the IR-drop feed points (signoff/feed_points.toml) from the floorplan's straps |
 | `make picture` | the layout picture of the placed database |
