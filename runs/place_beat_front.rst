@@ -106,11 +106,89 @@ column, leaves only M6 and about 1,600 M2 and M4 tracks at its cut.
 runs/layout_beat_front_1.png shows the placed database (gray logic without a
 unit name, red extractor registers, blue egress registers).
 
-5 Next
+5 Second run
+============
+
+Run beat_front_2 (commit 02ccd03, ``make place`` at 8 threads) adds the queue
+of two decoded beats, the fixed write phase of the hold buffer with its write
+buffer, the registered reset of the core units, and the floorplan with the log
+macros in the north-west corner and the ingress pins below them. The
+bypass of the read registers (commit c5690df) came after it. The figures are
+listed below against run beat_front_1.
+
+=================================  ==================  ==================
+Figure                             beat_front_1        beat_front_2
+=================================  ==================  ==================
+synthesized cells                  124,008             131,244
+flops                              28,612              30,653
+die (um)                           340.254 x 212.760   346.572 x 216.810
+die area (um2)                     72,393              75,141
+WNS after detailed placement       -133.3 ps           -292.9 ps
+TNS after detailed placement       -47,929.4 ps        -508,601.3 ps
+study global route overflow        185,872             87,117
+worst east-west cut ratio          0.92 (x = 247.7)    0.70 (x = 150)
+=================================  ==================  ==================
+
+The study route of run beat_front_2 ended with congestion on the east-west
+layers, half of that of run beat_front_1::
+
+   M2             1489287       1044983           70.17%             7 /  1 / 17917
+   M4             1605202       1143041           71.21%             9 /  1 / 37119
+   M6             1223053        878731           71.85%            11 /  1 / 30220
+   Total          9327372       5446293           58.39%            32 / 23 / 87117
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The vertical cuts are listed below. The log header now takes the tracks at
+x = 20 to 45 um, where the front's walk alone crosses, and every cut but the
+one over hold-buffer slice 0 is at 0.54 or less. The horizontal cuts stay at
+0.19 or less.
+
+==========  =====  ======  =====  ==================================================
+Cut x (um)  Nets   Tracks  Ratio  Largest units at the cut
+==========  =====  ======  =====  ==================================================
+20          3,123  9,597   0.33   walk 844
+90          6,344  13,525  0.47
+120         7,249  13,525  0.54   window 1,895, beat register 808, lane base 768,
+                                  read registers 743
+150         6,390  9,147   0.70   window 2,589, read registers 641, beat register
+                                  602, lanes 551
+180         5,630  13,525  0.42
+210         4,503  9,147   0.49
+270         4,789  9,147   0.52
+330         3,665  12,403  0.30
+==========  =====  ======  =====  ==================================================
+
+The capture entries now stand in the east (10% to 90% of their registers at
+x = 209 to 335 um), but the window's registers still spread over the block
+(x = 108 to 262 um), between the gather in the west and the move to egress.
+
+The worst paths after repair are valid and ready chains of the front, not its
+logic::
+
+   -292.9  27  1177.4  704  u_extractor.u_walk.group_last -> u_extractor.g_queue[1].tlp_end[277]
+   -277.6  26  1164.0  127  u_extractor.u_walk.group_last -> u_extractor.g_select[24].select[2]
+   -239.9  21  1129.6  812  u_extractor.u_decode.out_header[29] -> u_extractor.u_walk.table_held[39]
+   -236.5  19  1084.6   70  u_ingress.beat_data[1002] -> u_extractor.u_decode.out_end[349]
+   -228.6  23  1106.9  157  u_extractor.u_walk.group_last -> u_extractor.u_window.g_beat[1].move_select[0]
+   -195.1  20  1047.8   12  u_extractor.u_walk.group_last -> u_hold_buffer.address[0][2]
+
+The walk's group register reaches, through the gather's wait test, the
+walk's in_ready, the queue and the front's entry decision, the queue entries,
+the window's move select and the hold buffer's read address. The walk tables
+and decode, each a full stage of logic, miss by about 240 ps.
+
+runs/layout_beat_front_2.png shows the placed database.
+
+6 Next
 ======
 
-The log macros move to the north-west corner, where the cut at x = 30 um
-carries the fewest nets. The front takes beats without a stall of the walk
-sending them to the read path, and the hold buffer keeps its write phase, so
-that a backlog drains at the line rate. The window and the capture entries
-need a place of their own before the cuts over the columns fall under 0.6.
+The valid and ready chains are cut at registers (a skid register between the
+walk and the gather, the queue with registered pointers, the entry decision
+from registered state). The window needs a place of its own west of the
+block, for which its cells must carry its name through synthesis (a kept
+module), before the cut over slice 0 falls under 0.6. The walk tables and
+decode need shorter logic or a stage each, which the 14-cycle limit allows.
+The cell count is 31% above the planned 100,000. About 19,500 of the flops
+hold beat data (five window entries, seven capture entries, four read
+registers, the write buffer, the beat and output registers), which the
+12-cycle pipeline at one beat a cycle and the read path's credit loop set.

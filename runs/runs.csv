@@ -132,3 +132,7 @@ beat_front_1,synth,,,,,,31581
 beat_front_1,global_place,-2012.0,-1121325.3,5.1,,,34620
 beat_front_1,detail_place,-133.3,-47929.4,4.0,,,36329
 beat_front_1,study_global_route,,,,185872,,36329
+beat_front_2,synth,,,,,,32717
+beat_front_2,global_place,-2248.1,-3680539.3,11.1,,,35916
+beat_front_2,detail_place,-292.9,-508601.3,11.0,,,37030
+beat_front_2,study_global_route,,,,87117,,37030
