@@ -99,23 +99,26 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic [SEQ_BITS:0]                   in_flight;
   logic                                tag_free;
 
-  // Decode register
+  // Decode register, the input of the decoded-beat queue
   logic                                stage_valid;
   logic                                stage_index;
   logic [SEQ_BITS-1:0]                 stage_seq;
   logic                                stage_free;
   logic                                stage_drop;
-  logic                                stage_to_walk;
-  logic                                stage_to_queue;
+  logic                                stage_push;
   logic [BEAT_DWS-1:0]                 stage_nop;
   logic [BEAT_DWS-1:0]                 stage_header;
   logic [BEAT_DWS-1:0][10:0]           stage_end;
   logic [BEAT_DWS-1:0]                 stage_late;
 
-  // Queue of decoded beats, head in entry 0
+  // Ring of decoded beats behind the decode register
   logic [1:0]                          queue_count;
   logic [1:0]                          queue_count_next;
-  logic [1:0]                          queue_fill;
+  logic                                queue_read;
+  logic                                queue_read_next;
+  logic                                queue_write;
+  logic                                queue_write_next;
+  logic                                queue_add;
   logic                                queue_pop;
   logic                                queue_drop;
   logic [BEAT_DWS-1:0]                 queue_nop    [QUEUE_DEPTH];
@@ -154,6 +157,16 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic [BEAT_DWS-1:0]                 beat_eop;
   logic                                walked_index;
 
+  // Skid register of one group between the walk and the gather
+  logic                                skid_valid;
+  logic                                skid_clk;
+  logic [2:0]                          skid_count;
+  logic [3:0][4:0]                     skid_start;
+  logic                                skid_last;
+  logic [BEAT_DWS-1:0]                 skid_sop;
+  logic [BEAT_DWS-1:0]                 skid_eop;
+  logic                                skid_index;
+
   // Side queue beside the walk, in stream order
   logic [SIDE_DEPTH-1:0][SIDE_BITS-1:0] side;
   logic [2:0]                          side_count;
@@ -164,9 +177,17 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic                                head_index;
   logic [BEAT_DWS-1:0]                 head_late;
 
-  // Gather
-  logic                                group_take;
+  // Gather input, the skid register or else the walk's group
+  logic                                gather_valid;
+  logic                                gather_ready;
+  logic                                gather_take;
   logic                                gather_done;
+  logic [2:0]                          gather_count;
+  logic [3:0][4:0]                     gather_start;
+  logic                                gather_last;
+  logic [BEAT_DWS-1:0]                 gather_sop;
+  logic [BEAT_DWS-1:0]                 gather_eop;
+  logic                                gather_index;
   logic                                next_flit_ready;
   logic [1:0]                          lane_base;
   logic [3:0]                          started;
@@ -391,7 +412,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= enter || (stage_valid && !stage_to_walk && !stage_to_queue && !stage_drop);
+      stage_valid <= enter || (stage_valid && !stage_push && !stage_drop);
     end
   end
 
@@ -443,43 +464,50 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // Queue of decoded beats
   // ==========================================================================
 
-  // The decode register moves on into the queue whenever the walk does not
-  // take it, so a walk stall never holds the entry. A beat 0 passes to the
+  // The decode register is copied into the ring entry at the write pointer
+  // whenever the ring has room, counted from the registered count, whether
+  // or not the walk takes it. A beat that the walk takes from the decode
+  // register is popped from the ring in the same cycle, so the walk's
+  // in_ready moves only the pointers and the count. A beat 0 passes to the
   // walk only when a later beat is behind it in the front or its beat 1 is
   // entering, so a discarded beat 0 never reaches the walk.
   assign feed_from_queue = (queue_count != 2'd0);
   assign feed_valid      = feed_from_queue || (stage_valid && !stage_drop);
   assign feed_behind     = feed_from_queue && ((queue_count == 2'(QUEUE_DEPTH)) || stage_valid);
-  assign feed_index      = feed_from_queue ? queue_index[0] : stage_index;
-  assign feed_seq        = feed_from_queue ? queue_seq[0]   : stage_seq;
-  assign feed_late       = feed_from_queue ? queue_late[0]  : stage_late;
+  assign feed_index      = feed_from_queue ? queue_index[queue_read] : stage_index;
+  assign feed_seq        = feed_from_queue ? queue_seq[queue_read]   : stage_seq;
+  assign feed_late       = feed_from_queue ? queue_late[queue_read]  : stage_late;
 
   assign walk_in_valid = feed_valid && !side_full &&
                          (feed_index || feed_behind || (enter && candidate_index));
   assign walk_fire     = walk_in_valid && walk_in_ready;
 
-  assign stage_drop     = discard_front && stage_valid;
-  assign stage_to_walk  = walk_fire && !feed_from_queue;
-  assign stage_to_queue = stage_valid && !stage_drop && !stage_to_walk &&
-                          (queue_count != 2'(QUEUE_DEPTH));
+  // The newest beat 0 is dropped from the decode register, or else from the
+  // ring's tail
+  assign stage_drop = discard_front && stage_valid;
+  assign stage_push = stage_valid && (queue_count != 2'(QUEUE_DEPTH));
+  assign queue_add  = stage_push && !stage_drop;
+  assign queue_drop = discard_front && !stage_valid;
+  assign queue_pop  = walk_fire;
 
-  assign queue_pop        = walk_fire && feed_from_queue;
-  assign queue_drop       = discard_front && !stage_valid;
-  assign queue_fill       = queue_count - 2'(queue_pop);
-  assign queue_count_next = queue_fill + 2'(stage_to_queue) - 2'(queue_drop);
+  assign queue_count_next = queue_count + 2'(queue_add) - 2'(queue_pop) - 2'(queue_drop);
+  assign queue_read_next  = queue_read ^ queue_pop;
+  assign queue_write_next = queue_write ^ (queue_add || queue_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_read  <= 1'b0;
+      queue_write <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      queue_read  <= queue_read_next;
+      queue_write <= queue_write_next;
     end
   end
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic                      queue_clk;
-    logic                      from_stage;
-    logic                      shift;
     logic [BEAT_DWS-1:0]       nop;
     logic [BEAT_DWS-1:0]       header;
     logic [BEAT_DWS-1:0][10:0] tlp_end;
@@ -487,37 +515,20 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     logic [SEQ_BITS-1:0]       seq;
     logic                      index;
 
-    assign from_stage = stage_to_queue && (queue_fill == 2'(entry));
-
-    if (entry + 1 < QUEUE_DEPTH) begin : g_shift
-      assign shift = queue_pop && (queue_count > 2'(entry + 1));
-    end else begin : g_last
-      assign shift = 1'b0;
-    end
-
     tlpchk_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (from_stage || shift),
+      .enable      (stage_push && (queue_write == 1'(entry))),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
 
     always_ff @(posedge queue_clk) begin
-      if (from_stage) begin
-        nop     <= stage_nop;
-        header  <= stage_header;
-        tlp_end <= stage_end;
-        late    <= stage_late;
-        seq     <= stage_seq;
-        index   <= stage_index;
-      end else begin
-        nop     <= queue_nop[(entry + 1) % QUEUE_DEPTH];
-        header  <= queue_header[(entry + 1) % QUEUE_DEPTH];
-        tlp_end <= queue_end[(entry + 1) % QUEUE_DEPTH];
-        late    <= queue_late[(entry + 1) % QUEUE_DEPTH];
-        seq     <= queue_seq[(entry + 1) % QUEUE_DEPTH];
-        index   <= queue_index[(entry + 1) % QUEUE_DEPTH];
-      end
+      nop     <= stage_nop;
+      header  <= stage_header;
+      tlp_end <= stage_end;
+      late    <= stage_late;
+      seq     <= stage_seq;
+      index   <= stage_index;
     end
 
     assign queue_nop[entry]    = nop;
@@ -528,19 +539,27 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     assign queue_index[entry]  = index;
   end
 
-  // Each slot of the walk input reads its own copy of the head select,
-  // kept apart with keep as for the input select
+  // Each slot of the walk input reads its own copies of the head select,
+  // kept apart with keep as for the input select. The decode register is
+  // the head when neither ring entry is.
   for (genvar slot = 0; slot < BEAT_DWS; slot++) begin : g_feed
-    logic select;
+    logic [1:0] select;
+    logic       from_stage;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select <= (queue_count_next != 2'd0);
+      select[0] <= (queue_count_next != 2'd0) && !queue_read_next;
+      select[1] <= (queue_count_next != 2'd0) && queue_read_next;
     end
 
-    assign feed_nop[slot]    = select ? queue_nop[0][slot]    : stage_nop[slot];
-    assign feed_header[slot] = select ? queue_header[0][slot] : stage_header[slot];
-    assign feed_end[slot]    = select ? queue_end[0][slot]    : stage_end[slot];
+    assign from_stage = !(|select);
+
+    assign feed_nop[slot]    = (select[0] && queue_nop[0][slot]) || (select[1] && queue_nop[1][slot]) ||
+                               (from_stage && stage_nop[slot]);
+    assign feed_header[slot] = (select[0] && queue_header[0][slot]) || (select[1] && queue_header[1][slot]) ||
+                               (from_stage && stage_header[slot]);
+    assign feed_end[slot]    = ({11{select[0]}} & queue_end[0][slot]) | ({11{select[1]}} & queue_end[1][slot]) |
+                               ({11{from_stage}} & stage_end[slot]);
   end
 
   // ==========================================================================
@@ -596,6 +615,50 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   end
 
   // ==========================================================================
+  // Skid register
+  // ==========================================================================
+
+  // The walk sees the group taken whenever the skid register is empty, and
+  // a group that the gather does not take waits there. The register loads
+  // each group while it is empty, so only its valid flag follows the
+  // gather's wait test.
+  assign group_ready = !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !gather_ready;
+    end else begin
+      skid_valid <= group_valid && !gather_ready;
+    end
+  end
+
+  tlpchk_clock_gate u_entry_gate_skid (
+    .clk         (clk),
+    .enable      (group_valid && !skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_count <= group_count;
+    skid_start <= group_start;
+    skid_last  <= group_last;
+    skid_sop   <= beat_sop;
+    skid_eop   <= beat_eop;
+    skid_index <= walked_index;
+  end
+
+  assign gather_valid = skid_valid || group_valid;
+  assign gather_count = skid_valid ? skid_count : group_count;
+  assign gather_start = skid_valid ? skid_start : group_start;
+  assign gather_last  = skid_valid ? skid_last  : group_last;
+  assign gather_sop   = skid_valid ? skid_sop   : beat_sop;
+  assign gather_eop   = skid_valid ? skid_eop   : beat_eop;
+  assign gather_index = skid_valid ? skid_index : walked_index;
+
+  // ==========================================================================
   // Gather, lane records registered by the lanes
   // ==========================================================================
 
@@ -603,14 +666,14 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // that beat 0 is in the window and can no longer be discarded, which holds
   // once its beat 1 has entered the front or has been taken by ingress.
   assign next_flit_ready = (ungathered > 3'd2) || ((ungathered == 3'd2) && !pending);
-  assign group_ready     = !(group_last && (|(beat_sop & head_late)) && !next_flit_ready);
-  assign group_take      = group_valid && group_ready;
-  assign gather_done     = group_take && group_last;
+  assign gather_ready    = !(gather_last && (|(gather_sop & head_late)) && !next_flit_ready);
+  assign gather_take     = gather_valid && gather_ready;
+  assign gather_done     = gather_take && gather_last;
 
   tlpchk_gather u_gather (
-    .group_take    (group_take),
-    .group_count   (group_count),
-    .group_start   (group_start),
+    .group_take    (gather_take),
+    .group_count   (gather_count),
+    .group_start   (gather_start),
     .lane_base     (lane_base),
     .group_seq     (head_seq),
     .group_index   (head_index),
@@ -628,9 +691,9 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     if (!rst_n) begin
       lane_base <= '0;
       started   <= '0;
-    end else if (group_take) begin
-      lane_base <= (group_last && walked_index) ? 2'd0 : lane_base + group_count[1:0];
-      started   <= group_last ? 4'd0 : started + 4'(group_count);
+    end else if (gather_take) begin
+      lane_base <= (gather_last && gather_index) ? 2'd0 : lane_base + gather_count[1:0];
+      started   <= gather_last ? 4'd0 : started + 4'(gather_count);
     end
   end
 
@@ -647,10 +710,10 @@ module tlpchk_extractor import tlpchk_pkg::*; (
 
   always_ff @(posedge result_clk) begin
     walk_seq    <= head_seq;
-    walk_index  <= walked_index;
-    walk_sop    <= beat_sop;
-    walk_eop    <= beat_eop;
-    walk_starts <= started + 4'(group_count);
+    walk_index  <= gather_index;
+    walk_sop    <= gather_sop;
+    walk_eop    <= gather_eop;
+    walk_starts <= started + 4'(gather_count);
   end
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ package tlpchk_pkg;
   localparam int VIEW_DWS      = BEAT_DWS + LOOK_DWS;
 
   // Front and egress entries
-  localparam int WINDOW_BEATS  = 5;
+  localparam int WINDOW_BEATS  = 6;
   localparam int CAPTURE_BEATS = 7;
 
   // Hold buffer

@@ -1,6 +1,6 @@
 // ============================================================================
 // tlpchk_window.sv
-// Five beat entries, gather view and move to egress
+// Six beat entries, gather view and move to egress
 // ============================================================================
 
 module tlpchk_window import tlpchk_pkg::*; (
@@ -33,6 +33,8 @@ module tlpchk_window import tlpchk_pkg::*; (
   output logic                                busy
 );
 
+  // The entry decision does not count a moving beat's entry free in the
+  // cycle of the move, so the window holds six entries
   localparam int ENTRIES     = WINDOW_BEATS;
   localparam int GROUP_BITS  = 32;
   localparam int BEAT_GROUPS = BEAT_DWS * 32 / GROUP_BITS;
@@ -72,9 +74,10 @@ module tlpchk_window import tlpchk_pkg::*; (
   assign move_valid = (held != ungathered) || gather_done;
   assign move_fire  = move_valid && move_ready;
 
-  // An entry whose beat moves or is discarded this cycle takes a load in the
-  // same cycle
-  assign room = (held != 3'(ENTRIES)) || move_fire || discard;
+  // An entry whose beat is discarded this cycle takes a load in the same
+  // cycle. An entry whose beat moves is counted free only from the next
+  // cycle, which keeps the gather and egress off the entry decision.
+  assign room = (held != 3'(ENTRIES)) || discard;
 
   assign held_next       = held + 3'(load_valid) - 3'(discard) - 3'(move_fire);
   assign ungathered_next = ungathered + 3'(load_valid) - 3'(discard) - 3'(gather_done);
