@@ -45,7 +45,7 @@ hold buffer     eight 64x256 macros in two sets, write buffer, read-back     set
 read registers  two beat registers for each set, read-back beats             front gate
 decode          per-slot kind, TLP end and late flag of one beat             front gate
 queue           two decoded beats between decode and the walk                front gate
-window          five beat entries, gather view, move to egress               front gate
+window          six beat entries, gather view, move to egress                front gate
 walk            segment tables, framing walk, groups of up to four starts    front gate
 gather          one header record for each start of a group                  front gate
 check lane      five rules on one header record, two stages                  lane gate
@@ -116,7 +116,14 @@ read back can never be discarded (R52).
 While beats wait, each new beat joins them and the front takes one beat a
 cycle from the read registers. A backlog therefore drains by one beat in each
 cycle without an input beat, about 0.06 beats a cycle at the 1,024 Gb/s line
-(R30). ``BACKLOG`` counts the flits with at least one beat still waiting.
+(R30). A beat on the read path reaches the front about three cycles after it
+would have entered directly, so the last waiting beats are always in flight
+while beats keep arriving. Once every waiting beat has its read issued, a new
+beat therefore loads from the beat bus into the second read register of its
+set, counted against the same credits, and the hold buffer still writes it
+but does not read it. The front then returns to direct entry after one idle
+input cycle. ``BACKLOG`` counts the flits with at least one beat still
+waiting.
 
 A flit counts against the hold buffer from its beat 0, and its address is
 released once its beat 1 has moved from the window to egress. A beat 0 is
@@ -196,21 +203,29 @@ the error code and the verdict.
 3.5 Window
 ----------
 
-The window has five beat entries in a ring, each with its beat data, header
+The window has six beat entries in a ring, each with its beat data, header
 flags, flit tag and beat index, loaded through a local gate in the cycle in
 which the beat enters decode. The gather reads the entry of its group's beat
 and slots 0 to 7 of the entry after it. A beat moves to egress on the move bus
 in the cycle of its last group, in stream order, when a capture entry is free.
-An entry whose beat moves or is discarded in a cycle takes a load in the same
-cycle.
+The entry decision counts an entry free from registered state only, so an
+entry whose beat moves in a cycle takes a load from the next cycle on.
 
 At the line rate a beat is in its entry from cycle 2 to cycle 5 of the cycle
-plan (section 4), so four entries carry the stream. A walk stall of one cycle,
-as a beat with five to eight starts takes, delays every later beat by one
-cycle until an idle input cycle. The queue then holds one beat and the fifth
-entry one more, and the stream still enters directly (R56). A second stall
-before an idle input cycle fills the window, and the next beats wait in the
-hold buffer.
+plan (section 4), and with the cycle of the move five entries carry the
+stream. A walk stall of one cycle, as a beat with five to eight starts takes,
+delays every later beat by one cycle until an idle input cycle. The queue
+then holds one beat and the sixth entry one more, and the stream still enters
+directly (R56). A second stall before an idle input cycle fills the window,
+and the next beats wait in the hold buffer.
+
+The front's valid and ready signals are cut at registers, so that no path
+runs from the walk to the front's entry or to the hold buffer. A skid
+register of one group stands between the walk and the gather, so the walk's
+group ready is a flop and the gather's wait test ends at the skid. The queue
+of decoded beats is a ring with registered pointers, so the walk's in ready
+changes only the pointers for the next cycle, and the entry decision reads
+only registered counts.
 
 A beat 0 that a new flit start discards lies in the decode register, in the
 queue or in the window, never in the walk. The front drops it from each, and
@@ -715,17 +730,18 @@ in each direction.
 ---------
 
 The first synthesis of the beat-wide RTL, run beat_front_1
-(runs/place_beat_front.rst), gave 124,008 cells, of which 28,612 are flops,
-24% above the specification's planned size of 100,000 synthesized cells. That
-RTL had no queue, write buffer or core reset register, which add about 1,970
-flops. The flops of each unit are listed below as estimates,
+(runs/place_beat_front.rst), gave 124,008 cells, of which 28,612 are flops.
+Run beat_front_2, with the queue, the write buffer and the core reset
+register, gave 131,244 cells and 30,653 flops, 31% above the specification's
+planned size of 100,000 synthesized cells. The sixth window entry and the
+skid register came after it and add about 1,200 flops. The flops of each unit are listed below as estimates,
 counted from the register widths of the RTL before synthesis removes constant
 bits, except where the table names another source.
 
 ========================  ============  ============================================
 Unit                      Flops         Largest item
 ========================  ============  ============================================
-window                    about 5,680   five entries of 1,060 bits
+window                    about 6,820   six entries of 1,060 bits
 read registers            about 4,230   four beats of 1,024 bits
 decode and queue          about 1,370   decode register, two queue entries
 walk                      about 2,150   table register, from the form timed alone
