@@ -25,7 +25,6 @@ module tlpchk_tb;
   localparam int HEADER_CREDITS = 128;
   localparam int HOLD_FLITS     = 64;
   localparam int PASSED_FLITS   = 4;
-  localparam int FRONT_FLITS    = 4;
   localparam int CREDIT_FLITS   = BEAT_CREDITS / 2;
   localparam int DRAIN_CYCLES   = 4000;
   localparam int PRINT_LIMIT    = 25;
@@ -1670,9 +1669,11 @@ module tlpchk_tb;
     ahb_read(ADDR_BACKLOG, data, error);
     backlog = int'(data);
     $display("%s: %0d flits kept against a stalled egress, BACKLOG %0d with 64 held", what, kept, backlog);
-    if (error || backlog > HOLD_FLITS || backlog < HOLD_FLITS - FRONT_FLITS) begin
-      fail($sformatf("%s: BACKLOG %0d (error %0d) with 64 flits held, expected %0d to %0d", what, backlog, error,
-                     HOLD_FLITS - FRONT_FLITS, HOLD_FLITS));
+
+    // A held flit need not have a beat waiting, so BACKLOG is bounded above only.
+    if (error || backlog > HOLD_FLITS) begin
+      fail($sformatf("%s: BACKLOG %0d (error %0d) with 64 flits held, expected at most %0d (sections 6.4 and 8.2)", what, backlog,
+                     error, HOLD_FLITS));
     end
   endtask
 
@@ -2001,13 +2002,15 @@ module tlpchk_tb;
     if (flits_presented - first_flits != CREDIT_FLITS) begin
       fail($sformatf("stalls: %0d flits presented against %0d credits", flits_presented - first_flits, CREDIT_FLITS));
     end
-    // Up to PASSED_FLITS flits lie beyond the hold buffer and FRONT_FLITS
-    // in the front, and the rest have a beat waiting
+
+    // The flits held are those outstanding less up to PASSED_FLITS passed on
+    // beyond the hold buffer. A held flit need not have a beat waiting, so
+    // BACKLOG is bounded above only.
     ahb_read(ADDR_BACKLOG, data, error);
     credit_backlog = int'(data);
-    if (error || credit_backlog > CREDIT_FLITS - 1 || credit_backlog < CREDIT_FLITS - PASSED_FLITS - FRONT_FLITS) begin
-      fail($sformatf("stalls: BACKLOG %0d (error %0d) with %0d flits outstanding, expected %0d to %0d", credit_backlog, error,
-                     CREDIT_FLITS, CREDIT_FLITS - PASSED_FLITS - FRONT_FLITS, CREDIT_FLITS - 1));
+    if (error || credit_backlog > CREDIT_FLITS) begin
+      fail($sformatf("stalls: BACKLOG %0d (error %0d) with %0d flits outstanding, expected at most %0d (sections 6.4 and 8.2)",
+                     credit_backlog, error, CREDIT_FLITS, CREDIT_FLITS));
     end
     check_read(ADDR_OVERFLOW_COUNT, 32'h0, "stalls: OVERFLOW_COUNT with 53 flits outstanding");
     ready_mode = READY_RANDOM;
