@@ -2020,23 +2020,26 @@ module tlpchk_tb;
     if (max_outstanding != CREDIT_FLITS) fail($sformatf("stalls: %0d flits outstanding at most, expected %0d", max_outstanding, CREDIT_FLITS));
     stall_rule = 1'b1;
 
-    // R33: eg_ready rises 0 to 7 cycles after a beat 0 that found six to
-    // eight flits ahead of it, so that in some variant an entry frees before
-    // beat 1 arrives 8 cycles later
+    // R33: eg_ready rises 0 to 7 cycles after a beat 0 that found 6, 10 or
+    // 14 flits ahead of it, so that in some variant an entry frees before
+    // beat 1 arrives 8 cycles later. The front and egress take about eight
+    // flits, so only the longer queues leave beats waiting in the hold buffer.
     load_case("workload");
     configure(case_meta[4], case_meta[5]);
     position = stim_count;
     append_case(0, int'(case_meta[0]), GAPS_NONE);
+    seen = "";
     for (int variant = 0; variant < 24; variant++) begin
       ready_mode = READY_LOW;
       repeat (2) @(negedge link_clk);
-      stim_limit = position + 2 * (6 + variant % 3);
+      stim_limit = position + 2 * (6 + 4 * (variant % 3));
       while (stim_pos < stim_limit) @(negedge link_clk);
       repeat (30) @(negedge link_clk);
       ahb_read(ADDR_BACKLOG, data, error);
       if (error) fail("stalls: BACKLOG read answered ERROR");
       else if (data == 0) empty_variants++;
       else held_variants++;
+      seen = {seen, $sformatf(" %0d", data)};
       stim_limit = stim_limit + 1;
       while (stim_pos < stim_limit) @(negedge link_clk);
       repeat (variant / 3) @(negedge link_clk);
@@ -2046,7 +2049,8 @@ module tlpchk_tb;
       position   = stim_limit;
       repeat (60) @(negedge link_clk);
     end
-    $display("stalls: eg_ready raised between the beats of 24 flits, %0d of them behind flits in the hold buffer", held_variants);
+    $display("stalls: eg_ready raised between the beats of 24 flits, %0d of them behind flits in the hold buffer, BACKLOG%s",
+             held_variants, seen);
     if (held_variants == 0 || empty_variants == 0) begin
       fail($sformatf("stalls: BACKLOG ahead of the beat 0 was 0 in %0d variants and above 0 in %0d, expected both", empty_variants, held_variants));
     end
