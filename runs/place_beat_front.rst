@@ -179,7 +179,45 @@ and decode, each a full stage of logic, miss by about 240 ps.
 
 runs/layout_beat_front_2.png shows the placed database.
 
-6 Next
+6 Third run
+===========
+
+Run beat_front_3 (commit 6b98238) adds the read-register bypass, the skid
+register between the walk and the gather, the queue as a ring with
+registered pointers, the entry decision from registered state and a sixth
+window entry. Its figures are listed below against run beat_front_2.
+
+=================================  ==================  ==================
+Figure                             beat_front_2        beat_front_3
+=================================  ==================  ==================
+synthesized cells                  131,244             136,231
+flops                              30,653              31,780
+die (um)                           346.572 x 216.810   350.622 x 219.240
+die area (um2)                     75,141              76,870
+WNS after detailed placement       -292.9 ps           -96.3 ps
+TNS after detailed placement       -508,601.3 ps       -41,989.3 ps
+study global route overflow        87,117              108,739
+worst east-west cut ratio          0.70 (x = 150)      0.76 (x = 150)
+=================================  ==================  ==================
+
+The valid and ready chains are gone from the worst paths. What is left is
+logic in full stages and the reset of the control side::
+
+   -96.3  17   986.7   60  u_extractor.u_decode.out_nop[18] -> u_extractor.u_walk.table_held[2313]
+   -80.8  23   960.7  587  u_extractor.u_decode.out_header[19] -> u_extractor.u_walk.table_held[998]
+   -73.5  20   940.8   13  u_ingress.beat_data[630] -> u_extractor.u_decode.out_end[218]
+   -60.3   5   950.1    2  link_rst_n -> u_control.u_regs.mps[1]
+   -56.3  14   946.5  134  u_extractor.head_index -> g_lane[2].u_lane.input_dw[87]
+   -49.4  19   938.4    5  u_egress.head[0] -> u_egress.eg_data[88]
+
+The study route ended with 108,739 tracks of overflow, M2 32,817, M4 41,656
+and M6 31,831, more than run beat_front_2, because the sixth window entry
+adds to the window's crossing over hold-buffer slice 0 (x = 150 um, 7,078
+nets, 0.76). The die now exceeds the goal of 75,600 um2 by 1,270 um2,
+because the outline follows the cell area at 48%. The picture is
+runs/layout_beat_front_3.png.
+
+7 Next
 ======
 
 The valid and ready chains are cut at registers (a skid register between the

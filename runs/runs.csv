@@ -136,3 +136,7 @@ beat_front_2,synth,,,,,,32717
 beat_front_2,global_place,-2248.1,-3680539.3,11.1,,,35916
 beat_front_2,detail_place,-292.9,-508601.3,11.0,,,37030
 beat_front_2,study_global_route,,,,87117,,37030
+beat_front_3,synth,,,,,,33481
+beat_front_3,global_place,-1725.2,-1825484.3,11.1,,,36772
+beat_front_3,detail_place,-96.3,-41989.3,11.0,,,38025
+beat_front_3,study_global_route,,,,108739,,38025
