@@ -423,7 +423,9 @@ def check(facts, settings, report):
     header = headers[0]["box"] if len(headers) == 1 else None
     info = infos[0]["box"] if len(infos) == 1 else None
     if header and info and block:
-        north = facts["core"][3] - 2.0
+        # The row that puts an M4 track through the pins may lie a few rows
+        # below the core top, as it did for the die of run beat_front_3
+        north = facts["core"][3] - 4.0
         step = (columns[1]["set0"]["box"][0] - columns[0]["set0"]["box"][0]) / 10 + PIN_TRACK_PERIOD + TOLERANCE
         header_gap = header[0] - facts["core"][0]
         info_gap = info[0] - header[2]
