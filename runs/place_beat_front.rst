@@ -217,7 +217,31 @@ nets, 0.76). The die now exceeds the goal of 75,600 um2 by 1,270 um2,
 because the outline follows the cell area at 48%. The picture is
 runs/layout_beat_front_3.png.
 
-7 Next
+7 Bench on the third run's RTL
+==============================
+
+The bench of commit 5b8bb12 passes 15 of its 16 sign-off items. The dense
+run fails its drain check::
+
+   dense four: BACKLOG up to 9 after a 20-cycle stall, read 0 again at beat 800 of 800,
+   last 40 flits within 17 cycles, 2083 millicycles a flit after the stall
+   BENCH FAIL dense four: BACKLOG returned to 0 only at beat 800
+
+Two trials of that run alone, one with 16 flit tags and one with eight
+capture entries, gave the same figures, so neither limits it. A trace of the
+hold buffer and the front shows the cause. Once every waiting beat has its
+read issued, arriving beats load from the beat bus into the second read
+register of their set, but the two registers of a set also hold the last
+beats that were read back, and their credit returns one cycle after the
+front takes a beat. The next arriving beat then finds no credit, waits in the
+hold buffer again, and its read leaves the front without a beat for two
+cycles (cycles 25,420 and 25,421 of the trace). The front therefore loses
+about one cycle in 24 and the backlog drains more slowly than the idle input
+cycles allow. A third register in each set, or a credit that returns in the
+cycle of the take, is the fix to weigh. Coverage and mutants were not run,
+because the sign-off runs them only on a passing bench.
+
+8 Next
 ======
 
 The valid and ready chains are cut at registers (a skid register between the

@@ -4,7 +4,7 @@ tlpchk is the receive malformed-TLP checker of one x16 PCIe 6 root port in flit 
 
 The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM macros: eight fakeram7_64x256 form the hold buffer, and fakeram_256x128 and fakeram7_256x32 form the header log. Every data bus is one beat wide: the front decodes, walks and gathers one beat a cycle, four check lanes judge the headers, and the beat data crosses the block from the ingress pins in the west through the front to egress in the east, with the hold-buffer columns beside egress. Its clock trunk is planned in the floorplan, with one regional gate for ingress and extraction, each check lane, each hold-buffer set, egress and the log.
 
-![Placed layout](runs/layout_beat_front_2.png)
+![Placed layout](runs/layout_beat_front_3.png)
 
 ## 1 Status
 
@@ -14,11 +14,15 @@ The gate figures of the present RTL are listed below (runs/place_beat_front.rst)
 
 | Gate for detailed routing | Goal | Present | Run |
 |---|---|---|---|
-| every cut ratio, east-west and north-south | at most 0.6 | 0.70 at x = 150 um (the window's registers over hold-buffer slice 0), every other cut 0.54 or less | beat_front_2 |
-| global route | no overflow | study route of the placed database: see runs/place_beat_front.rst | beat_front_1, beat_front_2 |
-| placed WNS at SS | about -47 ps | -292.9 ps, valid and ready chains from the walk's group register into the queue, the window and the hold-buffer read address | beat_front_2 |
-| synthesized cells | near 100,000 | 131,244 (30,653 flops, of which about 19,500 hold beat data) | beat_front_2 |
-| bench, coverage, mutants, walk proof, lint | pass | see section 2 | |
+| every cut ratio, east-west and north-south | at most 0.6 | 0.76 at x = 150 um (the window's registers over hold-buffer slice 0), every other cut 0.57 or less, north-south 0.19 or less | beat_front_3 |
+| global route | no overflow | 108,739 tracks in the study route of the placed database (87,117 in run beat_front_2, 628,705 for the flit-wide front) | beat_front_3 |
+| placed WNS at SS | about -47 ps | -96.3 ps, the walk's table stage, decode and the reset of the control side | beat_front_3 |
+| synthesized cells | near 100,000 | 136,231 (31,780 flops, about 20,600 of them beat data) | beat_front_3 |
+| bench | pass | 15 of 16 items; the dense run fails its drain check (below) | commit 5b8bb12 |
+| coverage, mutants | pass | not run, because the sign-off runs them only on a passing bench | commit c5fcd4c |
+| walk proof, lint | pass | pass (`make walk-proof`); lint clean apart from five warnings in the walk | commit 5b8bb12 |
+
+The dense run fails one check: after a 20-cycle stall in a stream of four-TLP flits at the line rate, the backlog returns to zero only when the traffic ends, and flits then take up to 17 cycles. Once every waiting beat has its read issued, arriving beats load straight into the front's read registers, but each set has two, and their credit comes back one cycle after a beat is taken. When both are in use the next beat waits in the hold buffer again, and its read costs the front two idle cycles, so the front loses about one cycle in 24 while the input runs at 16 beats in 17 cycles (runs/place_beat_front.rst, section 7). The other fifteen items pass, among them the R51 to R60 cases.
 
 Detailed routing and the sign-off have not been run on the beat-wide RTL. The routed figures in signoff/pending come from run flow_pass_10 and sign-off run signoff_pass_11 on the RTL of commit 0c46357, two designs back, as each row says.
 
@@ -26,12 +30,12 @@ Detailed routing and the sign-off have not been run on the beat-wide RTL. The ro
 |---|---|
 | specification, plan, integration notes, review table | the plan describes the block as built; the beat-wide change was reviewed before its RTL (R51 to R61), and the fixes as built are recorded there |
 | reference model and generated cases | overflow tested at beat 0, four lanes; the committed cases equal the generator's output |
-| RTL | beat-wide front at full size, LANES 4, lint clean apart from five warnings in the walk; not frozen |
-| testbench | twelve runs, written from the specification; see section 2 for the present result |
+| RTL | beat-wide front at full size, LANES 4; not frozen |
+| testbench | twelve runs from the specification, 15 of 16 sign-off items pass, the dense run's drain check fails |
 | walk proof | one beat of the segmented walk equals the reference walk for every beat and carried state, in five stages (`make walk-proof`) |
-| synthesis | 131,244 cells (run beat_front_2), within the size limit of 150,000 and 31% above the planned 100,000 |
-| floorplan | hold-buffer columns in the south-east beside egress, log macros in the north-west corner, ingress pins below them; die 346.572 x 216.810 um (75,141 um2, goal 75,600 um2) |
-| placement | -292.9 ps after detailed placement and repair (run beat_front_2) against about -47 ps (open) |
+| synthesis | 136,231 cells (run beat_front_3), within the size limit of 150,000 and 36% above the planned 100,000 |
+| floorplan | hold-buffer columns in the south-east beside egress, log macros in the north-west corner, ingress pins below them; die 350.622 x 219.240 um (76,870 um2 against the goal of 75,600 um2) |
+| placement | -96.3 ps after detailed placement and repair (run beat_front_3) against about -47 ps (open) |
 | clock tree, routing, sign-off | not run on the beat-wide RTL; figures of earlier RTL in signoff/pending |
 
 ## 2 Targets and results
@@ -40,13 +44,13 @@ The targets of the specification are listed below against the measured figures, 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, sustained workload | 2,000 millicycles a flit | BENCH_MILLICYCLES | bench `test=workload` |
-| ingress to egress without stall | 14 cycles | BENCH_LATENCY | bench `test=workload` |
-| egress gap after dense flits | 8 cycles | BENCH_GAP | bench `test=dense` |
-| placed WNS at SS | about -47 ps | -292.9 ps, TNS -508,601 ps | beat_front_2 |
-| start utilization | 48% | 47.9% (die 346.572 x 216.810 um) | beat_front_2, floorplan log |
-| die area goal | 75,600 um2 | 75,141 um2 | beat_front_2 |
-| synthesized cells | 100,000 planned, 150,000 size limit | 131,244 | beat_front_2 |
+| throughput, sustained workload | 2,000 millicycles a flit | 2,000 | bench `test=workload`, commit 5b8bb12 |
+| ingress to egress without stall | 14 cycles | 12 | bench `test=workload`, commit 5b8bb12 |
+| egress gap after dense flits | 8 cycles | 0 | bench `test=dense`, commit 5b8bb12 |
+| placed WNS at SS | about -47 ps | -96.3 ps, TNS -41,989 ps | beat_front_3 |
+| start utilization | 48% | 48.0% (die 350.622 x 219.240 um) | beat_front_3, floorplan log |
+| die area goal | 75,600 um2 | 76,870 um2 (open) | beat_front_3 |
+| synthesized cells | 100,000 planned, 150,000 size limit | 136,231 | beat_front_3 |
 | SLVT share | 28% of cells | 15.84% on the routed database of earlier RTL | flow_pass_10, `make cell-report` |
 | hold buffers | 8% of cell area | 1.98% on the routed database of earlier RTL | flow_pass_10, `make cell-report` |
 | insertion delay, link_clk and scan_clk | 350 ps | 1,518.4 ps at SS, earlier RTL, estimates | flow_pass_10, `make clock-report` |
