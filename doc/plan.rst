@@ -119,10 +119,12 @@ cycle without an input beat, about 0.06 beats a cycle at the 1,024 Gb/s line
 (R30). A beat on the read path reaches the front about three cycles after it
 would have entered directly, so the last waiting beats are always in flight
 while beats keep arriving. Once every waiting beat has its read issued, a new
-beat therefore loads from the beat bus into the second read register of its
-set, counted against the same credits, and the hold buffer still writes it
-but does not read it. The front then returns to direct entry after one idle
-input cycle. ``BACKLOG`` counts the flits with at least one beat still
+beat therefore loads from the beat bus into a free read register of its set,
+counted against the same credits, and the hold buffer still writes it but
+does not read it. Each read register takes the read bus or the beat bus
+through a 2:1 select driven from flops, and a read and a bus beat that reach
+one set in the same cycle take its two registers. The front then returns to
+direct entry after one idle input cycle. ``BACKLOG`` counts the flits with at least one beat still
 waiting.
 
 A flit counts against the hold buffer from its beat 0, and its address is

@@ -70,7 +70,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic [1:0]                          read_out_next;
   logic [1:0]                          read_take;
   logic [1:0]                          read_slot;
-  logic [1:0]                          slot_busy;
+  logic [1:0]                          beat_slot;
   logic [1:0]                          room;
   logic [1:0]                          beat_load;
   logic [1:0]                          read_left [2];
@@ -206,11 +206,12 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // ==========================================================================
 
   // Each set has two read registers, and read_out names the one that holds
-  // the older beat. A read lands in a free register, and a beat from the beat
-  // bus loads only register 1, so that a read and a bus beat can load one set
-  // in the same cycle with a single 2:1 select. The hold buffer counts reads
-  // and bus loads of a set against the two registers and frees one on each
-  // read_taken pulse.
+  // the older beat. A read lands in a free register and a beat from the beat
+  // bus in the other one, register 1 when both are free, so each register
+  // has a single 2:1 select. A start that discards a held beat 0 takes the
+  // register of the newest beat. The hold buffer counts reads and bus loads
+  // of a set against the two registers and frees one on each read_taken
+  // pulse.
   for (genvar set = 0; set < 2; set++) begin : g_read
     logic                   read_clk_0;
     logic                   read_clk_1;
@@ -218,28 +219,35 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     logic [BEAT_DWS*32-1:0] data_1;
 
     assign read_slot[set] = (read_count[set] != 2'd0) && !read_out[set];
-    assign slot_busy[set] = (read_count[set] == 2'd2) || ((read_count[set] == 2'd1) && read_out[set]);
-    assign room[set]      = !slot_busy[set] && !(read_valid[set] && (read_count[set] != 2'd0));
+    assign room[set]      = (read_count[set] == 2'd0) || ((read_count[set] == 2'd1) && !read_valid[set]);
+
+    always_comb begin
+      case (read_count[set])
+        2'd0:    beat_slot[set] = 1'b1;
+        2'd1:    beat_slot[set] = read_out[set] ~^ replace;
+        default: beat_slot[set] = !read_out[set];
+      endcase
+    end
 
     tlpchk_clock_gate u_entry_gate_read_0 (
       .clk         (clk),
-      .enable      (read_valid[set] && !read_slot[set]),
+      .enable      ((read_valid[set] && !read_slot[set]) || (beat_load[set] && !beat_slot[set])),
       .test_enable (scan_en),
       .gated_clk   (read_clk_0)
     );
 
     tlpchk_clock_gate u_entry_gate_read_1 (
       .clk         (clk),
-      .enable      ((read_valid[set] && read_slot[set]) || beat_load[set]),
+      .enable      ((read_valid[set] && read_slot[set]) || (beat_load[set] && beat_slot[set])),
       .test_enable (scan_en),
       .gated_clk   (read_clk_1)
     );
 
+    // The selects come from flops only, so beat_data passes one 2:1 select
     always_ff @(posedge read_clk_0) begin
-      data_0 <= read_data;
+      data_0 <= (read_valid[set] && !read_slot[set]) ? read_data : beat_data;
     end
 
-    // The select comes from flops only, so beat_data passes one 2:1 select
     always_ff @(posedge read_clk_1) begin
       data_1 <= (read_valid[set] && read_slot[set]) ? read_data : beat_data;
     end
@@ -253,7 +261,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     assign read_count_next[set] = read_left[set] + 2'(read_valid[set]) + 2'(beat_load[set] && !replace);
     assign read_held_next[set]  = read_count_next[set] != 2'd0;
     assign read_out_next[set]   = (read_left[set] != 2'd0) ? (read_out[set] ^ read_take[set]) :
-                                  (read_valid[set] ? read_slot[set] : 1'b1);
+                                  (read_valid[set] ? read_slot[set] : beat_slot[set]);
   end
 
   always_ff @(posedge clk) begin
@@ -301,10 +309,10 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   assign direct      = enter && !(|read_next);
 
   // Once every earlier beat has had its read, a beat that cannot enter
-  // directly loads register 1 of its set from the beat bus instead of waiting
-  // for a read of its own. A start that discards a beat 0 held there takes
-  // its register and its credit. Any other discarding start waits, so that
-  // the hold buffer counts a credit for each bypass without a discard.
+  // directly loads a free register of its set from the beat bus instead of
+  // waiting for a read of its own. A start that discards a beat 0 held there
+  // takes its register and its credit. Any other discarding start waits, so
+  // that the hold buffer counts a credit for each bypass without a discard.
   assign replace   = beat_valid && beat_discard && pending_read;
   assign beat_load = {2{bypass}} & {beat_index, !beat_index};
 

@@ -238,8 +238,28 @@ hold buffer again, and its read leaves the front without a beat for two
 cycles (cycles 25,420 and 25,421 of the trace). The front therefore loses
 about one cycle in 24 and the backlog drains more slowly than the idle input
 cycles allow. A third register in each set, or a credit that returns in the
-cycle of the take, is the fix to weigh. Coverage and mutants were not run,
-because the sign-off runs them only on a passing bench.
+cycle of the take, was weighed. The trace of the first bubble showed a
+simpler cause: a beat from the beat bus could load only register 1 of its
+set, and at cycle 25,417 register 0 was free while register 1 held the older
+beat. Both registers now take the read bus or the beat bus through a 2:1
+select driven from flops, and a bus beat takes whichever is free (about 512
+more select bits, no flops). The dense run then passes::
+
+   dense four: BACKLOG up to 8 after a 20-cycle stall, read 0 again at beat 340 of 800,
+   last 40 flits within 12 cycles, 2069 millicycles a flit after the stall
+
+With that change the function checks of the sign-off pass (lock, design,
+bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items). Of the 32 mutants of
+the whole design 2 are equivalent, 24 are caught and 3 hang the bench, which
+counts as caught, and 3 survive; the control draw catches 15 and hangs 5 of 20.
+The survivors are listed below and need better tests::
+
+   survivor 25: tlpchk_extractor.sv:339, beat_valid stuck at 0 in the logic of pending_read
+   survivor 27: tlpchk_walk.sv:219, 'low[i] && high[k-1-i]' stuck at 0 in start_rank
+   survivor 30: tlpchk_walk.sv:526, table_load[3] inverted in the table register load
+
+The placement runs above are of the RTL before this change; it adds no
+flops and was not placed.
 
 8 Next
 ======

@@ -18,11 +18,11 @@ The gate figures of the present RTL are listed below (runs/place_beat_front.rst)
 | global route | no overflow | 108,739 tracks in the study route of the placed database (87,117 in run beat_front_2, 628,705 for the flit-wide front) | beat_front_3 |
 | placed WNS at SS | about -47 ps | -96.3 ps, the walk's table stage, decode and the reset of the control side | beat_front_3 |
 | synthesized cells | near 100,000 | 136,231 (31,780 flops, about 20,600 of them beat data) | beat_front_3 |
-| bench | pass | 15 of 16 items; the dense run fails its drain check (below) | commit 5b8bb12 |
-| coverage, mutants | pass | not run, because the sign-off runs them only on a passing bench | commit c5fcd4c |
+| bench | pass | 16 of 16 items (twelve runs), 2,000 millicycles a flit, 12 cycles | this commit, function check |
+| coverage, mutants | pass | coverage 3 of 3 items; mutants 27 of 30 caught (3 by time-out), control 20 of 20; survivors 25, 27 and 30 listed in runs/place_beat_front.rst | this commit, function check |
 | walk proof, lint | pass | pass (`make walk-proof`); lint clean apart from five warnings in the walk | commit 5b8bb12 |
 
-The dense run fails one check: after a 20-cycle stall in a stream of four-TLP flits at the line rate, the backlog returns to zero only when the traffic ends, and flits then take up to 17 cycles. Once every waiting beat has its read issued, arriving beats load straight into the front's read registers, but each set has two, and their credit comes back one cycle after a beat is taken. When both are in use the next beat waits in the hold buffer again, and its read costs the front two idle cycles, so the front loses about one cycle in 24 while the input runs at 16 beats in 17 cycles (runs/place_beat_front.rst, section 7). The other fifteen items pass, among them the R51 to R60 cases.
+The dense run's drain check failed on the first integration, because a beat from the beat bus could load only one of the two read registers of its set; with either register free to it, the backlog after a 20-cycle stall drains during line-rate traffic (runs/place_beat_front.rst, section 7). The placement runs of the table above are of the RTL before that change.
 
 Detailed routing and the sign-off have not been run on the beat-wide RTL. The routed figures in signoff/pending come from run flow_pass_10 and sign-off run signoff_pass_11 on the RTL of commit 0c46357, two designs back, as each row says.
 
@@ -31,7 +31,7 @@ Detailed routing and the sign-off have not been run on the beat-wide RTL. The ro
 | specification, plan, integration notes, review table | the plan describes the block as built; the beat-wide change was reviewed before its RTL (R51 to R61), and the fixes as built are recorded there |
 | reference model and generated cases | overflow tested at beat 0, four lanes; the committed cases equal the generator's output |
 | RTL | beat-wide front at full size, LANES 4; not frozen |
-| testbench | twelve runs from the specification, 15 of 16 sign-off items pass, the dense run's drain check fails |
+| testbench | twelve runs from the specification, all pass; coverage and mutants pass |
 | walk proof | one beat of the segmented walk equals the reference walk for every beat and carried state, in five stages (`make walk-proof`) |
 | synthesis | 136,231 cells (run beat_front_3), within the size limit of 150,000 and 36% above the planned 100,000 |
 | floorplan | hold-buffer columns in the south-east beside egress, log macros in the north-west corner, ingress pins below them; die 350.622 x 219.240 um (76,870 um2 against the goal of 75,600 um2) |
