@@ -134,10 +134,11 @@ R23    Four chained 59-to-1 selects are estimated at    moderate  The walk loop 
 R24    The plan had no area, flop or floorplan budget   moderate  The budgets are derived from the first      runs/ first synthesis record,
        (about 21,500 link_clk flops and 60,000 cells              synthesis and stated in the floorplan.      floorplan check
        recomputed).
-R25    Drop-record loss at high drop rates had no       moderate  The specification gives which records are   rules run counts against the
-       stated rule.                                               kept and that loss above one drop a cycle   model, LOST_COUNT checked
-                                                                  cannot be avoided with one log write a
-                                                                  cycle.
+R25    Drop-record loss at high drop rates had no       moderate  No record is lost while the log has room.   bench run of 39 dropped reads
+       stated rule.                                               The gather waits until the drop queue has   in two flits, rules run counts
+                                                                  room for its group's records, so a stream   against the model, LOST_COUNT
+                                                                  that drops more than one TLP a cycle is     checked
+                                                                  slowed to the log's one write a cycle.
 R26    A 10% derate on the macros' typical-only view    minor     The constraints derate the macros by the    timing at SS and FF
        understates SS delay (library SS/TT ratios of              cell library's SS and FF ratios, beyond
        1.42 to 1.60) and FF hold.                                 the 10% that sign-off requires.

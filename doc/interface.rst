@@ -293,6 +293,14 @@ starts each, because the block then takes one beat a cycle and no beat waits
 behind an earlier one. Behind a beat with more starts the rule for further
 groups applies.
 
+A group of starts enters the lanes only while the drop queue (section 7.1) has
+room for ``LANES`` records beyond those that the groups already in the lanes
+can still make. The queue holds 24 records and the log takes one a cycle. In a
+stream in which no beat carries more than one dropped TLP the group never waits,
+and every beat meets the rule above. With more dropped TLPs a beat can leave
+later than the rule gives, by the cycles that its groups wait for the queue, and
+a stream in which every TLP is dropped runs at one TLP a cycle.
+
 6.4 Flow control
 ----------------
 
@@ -318,10 +326,10 @@ until a reset.
 ----------------
 
 Each dropped TLP makes a drop record when its verdict leaves the lanes, with
-the ``TIMESTAMP`` of that cycle. Records are queued in TLP order in an 8-entry
-queue, and one record a cycle leaves the queue. When it leaves, the
-record is written to the log entry at ``LOG_WR`` and ``LOG_WR`` advances,
-unless the log is full, and an error report is sent in the same cycle.
+the ``TIMESTAMP`` of that cycle. Records wait in TLP order in a 24-entry drop
+queue, and one record a cycle leaves the queue. When it leaves, the record is
+written to the log entry at ``LOG_WR`` and ``LOG_WR`` advances, unless the log
+is full, and an error report is sent in the same cycle.
 
 =============  ==========================================================
 Report field   Value
@@ -333,12 +341,11 @@ err_index      ``LOG_WR`` bits 7:0 before it advanced
 err_lost       the log was full and the record was not stored
 =============  ==========================================================
 
-The records that arrive in one cycle are taken in TLP order while the queue has
-room, counting the entry that leaves in the same cycle as free, and the rest of
-them are lost without a report. At a sustained rate above one dropped TLP a
-cycle, records are therefore lost even with an empty log, because the log
-macros take one write a cycle. Both kinds of lost record add one to
-``LOST_COUNT``.
+Every dropped TLP is reported, in TLP order. A record is lost only when the log
+is full as it leaves the queue, and it is then reported with ``err_lost`` high
+and adds one to ``LOST_COUNT``. The queue cannot overflow, because a group of
+starts waits before the lanes until the queue has room for its records
+(section 6.3).
 
 7.2 Log entries
 ---------------

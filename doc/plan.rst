@@ -285,10 +285,20 @@ cycle at the line rate (R58).
 
 Each verdict that drops a TLP makes a drop record (header DWs from the record,
 error code, lane, prefix count, timestamp). Up to ``LANES`` records a cycle
-enter the 8-entry drop queue in TLP order, as far as it has room, with an entry
-that leaves in the same cycle counted as free. One a cycle leaves it, is
-written to both log macros and is reported on the error port. A log read from
-the AHB bridge takes the first cycle with no write.
+enter the 24-entry drop queue in TLP order. One a cycle leaves it, is written
+to both log macros and is reported on the error port. A log read from the AHB
+bridge takes the first cycle with no write.
+
+The front holds a count of the queue entries that are neither filled nor
+promised. A group taken by the gather promises one entry for each of its
+starts. The log returns, in a register, one entry for each verdict that drops
+nothing and one for each record that leaves the queue, and the front adds them
+one cycle later. The gather takes a group only while the count is at least
+``LANES``, so the queue never overflows and a record is lost only when the log
+itself is full. The promise is made three cycles before the verdicts reach
+the log and is returned two cycles after them, so the groups of four cycles are
+in flight at any time, and a stream of four starts a cycle holds 16 entries. With 24 entries the gather never waits unless
+records pile up in the queue, which takes more than one dropped TLP a cycle.
 
 4 Pipeline and cycle plan
 =========================
@@ -417,6 +427,15 @@ the write data, the write flag, the size error flag and the reset epoch. The res
 error flag and the epoch. The ``hclk`` side keeps a one-bit epoch, cleared
 while the synchronized ``link_rst_n`` is low and inverted at each ``hresetn``
 assertion, and discards a response whose epoch differs (R9).
+
+While both resets are seen on the ``link_clk`` side, its handshake registers
+are held in the state that requests a new exchange and waits for the
+acknowledgement to be low, so they have a defined value from the first cycles of
+a power-up reset and the exchange starts as soon as either reset ends. The
+``hclk`` side clears its record of a finished exchange while it sees the link
+side's FIFO reset, so a stale record from power-up or from an earlier exchange
+never lets it leave. Neither change moves a pointer: the pointers are still
+cleared only inside the exchange, after the other side's acknowledgement.
 
 Neither side may move a pointer while the other side can still sample it, or a
 Gray pointer jumps several bits at once and the other side can see a phantom
