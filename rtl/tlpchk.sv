@@ -109,6 +109,7 @@ module tlpchk import tlpchk_pkg::*; (
   logic                              move_index;
   logic                              move_ready;
   logic                              record_free;
+  logic [2:0]                        log_release;
   logic                              extractor_busy;
 
   // Lanes
@@ -268,6 +269,7 @@ module tlpchk import tlpchk_pkg::*; (
     .read_taken    (read_taken),
     .release_flit  (flit_release),
     .record_free   (record_free),
+    .log_release   (log_release),
     .load_valid    (load_valid),
     .load_seq      (load_seq),
     .record_valid  (record_valid),
@@ -401,6 +403,7 @@ module tlpchk import tlpchk_pkg::*; (
     .frame_error    (frame_error),
     .overflow       (overflow),
     .backlog        (backlog),
+    .log_release    (log_release),
     .rule_enable    (rule_enable),
     .mps            (mps),
     .tc_map         (tc_map),

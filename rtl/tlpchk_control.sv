@@ -23,6 +23,7 @@ module tlpchk_control import tlpchk_pkg::*; (
   input  logic                    frame_error,
   input  logic                    overflow,
   input  logic [6:0]              backlog,
+  output logic [2:0]              log_release,
 
   // Configuration
   output logic [4:0]              rule_enable,
@@ -80,6 +81,7 @@ module tlpchk_control import tlpchk_pkg::*; (
 
   // FIFO reset handshake, link_clk side
   logic                     link_request;
+  logic                     link_both_reset;
   logic                     link_start;
   logic                     link_pending;
   logic                     link_fifo_reset;
@@ -177,7 +179,11 @@ module tlpchk_control import tlpchk_pkg::*; (
   // link_fifo_reset stays up through a link reset and link_done blocks a
   // second exchange in a long hresetn. link_done has no reset of its own,
   // so a link reset holds it low.
-  assign link_request = !link_rst_n || !host_reset_seen_n;
+  // While both resets are seen the side waits, with a new exchange pending,
+  // for host_ack to be seen low. The exchange then starts from a known state
+  // after a power-up reset, and no pointer moves before the hclk side acks.
+  assign link_request    = !link_rst_n || !host_reset_seen_n;
+  assign link_both_reset = !link_rst_n && !host_reset_seen_n;
   assign link_start   = link_request && !link_done && !link_fifo_reset;
   assign link_hold    = link_request || link_pending || link_fifo_reset;
   assign link_clear   = link_fifo_reset && host_ack_seen;
@@ -192,14 +198,23 @@ module tlpchk_control import tlpchk_pkg::*; (
   );
 
   always_ff @(posedge link_clk) begin
-    link_pending    <= (link_start || link_pending) && !link_fifo_reset && host_ack_seen;
-    link_fifo_reset <= link_fifo_reset_next;
-    link_cleared    <= link_fifo_reset && link_fifo_reset_next && (link_cleared || host_ack_seen);
-    link_done       <= link_rst_n && link_request && (link_done || (link_fifo_reset && !link_fifo_reset_next));
+    if (link_both_reset) begin
+      link_pending    <= 1'b1;
+      link_fifo_reset <= 1'b0;
+      link_cleared    <= 1'b0;
+      link_done       <= 1'b0;
+    end else begin
+      link_pending    <= (link_start || link_pending) && !link_fifo_reset && host_ack_seen;
+      link_fifo_reset <= link_fifo_reset_next;
+      link_cleared    <= link_fifo_reset && link_fifo_reset_next && (link_cleared || host_ack_seen);
+      link_done       <= link_rst_n && link_request && (link_done || (link_fifo_reset && !link_fifo_reset_next));
+    end
   end
 
   // hclk side
   // Only an exchange that ends after hresetn last fell lets this side leave.
+  // A finished exchange is forgotten while the link side's FIFO reset is
+  // seen, so a new exchange has to end first and a power-up value is cleared.
   assign host_request = !hresetn || !link_reset_seen_n;
   assign host_hold    = host_request || host_fifo_reset;
   assign host_clear   = link_ack_seen;
@@ -218,7 +233,8 @@ module tlpchk_control import tlpchk_pkg::*; (
     host_ack            <= link_ack_seen;
     host_done           <= host_fifo_reset_next
                         && !(host_reset_previous && !hresetn)
-                        && (host_done || (host_ack && !link_ack_seen));
+                        && !link_ack_seen
+                        && (host_done || host_ack);
   end
 
   // ==========================================================================
@@ -381,6 +397,7 @@ module tlpchk_control import tlpchk_pkg::*; (
     .log_write_pointer (log_write_pointer),
     .log_write_advance (log_write_advance),
     .lost_events       (lost_events),
+    .log_release       (log_release),
     .err_valid         (err_valid),
     .err_code          (err_code),
     .err_lane          (err_lane),

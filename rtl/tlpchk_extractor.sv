@@ -29,6 +29,9 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   output logic                                load_valid,
   output logic [SEQ_BITS-1:0]                 load_seq,
 
+  // Drop queue entries returned by the log
+  input  logic [2:0]                          log_release,
+
   // Lane records
   output logic [LANES-1:0]                    record_valid,
   output logic [LANES-1:0][KEPT_DWS*32-1:0]   record_dws,
@@ -190,6 +193,7 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   logic                                gather_index;
   logic                                next_flit_ready;
   logic [1:0]                          lane_base;
+  logic [DROP_BITS-1:0]                drop_room;
   logic [3:0]                          started;
   logic                                result_clk;
 
@@ -674,7 +678,8 @@ module tlpchk_extractor import tlpchk_pkg::*; (
   // that beat 0 is in the window and can no longer be discarded, which holds
   // once its beat 1 has entered the front or has been taken by ingress.
   assign next_flit_ready = (ungathered > 3'd2) || ((ungathered == 3'd2) && !pending);
-  assign gather_ready    = !(gather_last && (|(gather_sop & head_late)) && !next_flit_ready);
+  assign gather_ready    = !(gather_last && (|(gather_sop & head_late)) && !next_flit_ready)
+                        && (drop_room >= DROP_BITS'(LANES));
   assign gather_take     = gather_valid && gather_ready;
   assign gather_done     = gather_take && gather_last;
 
@@ -693,6 +698,16 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     .record_seq    (record_seq),
     .record_pos    (record_pos)
   );
+
+  // Drop queue entries not yet promised, one taken for each start that
+  // enters the lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_room <= DROP_BITS'(DROP_DEPTH);
+    end else begin
+      drop_room <= drop_room + DROP_BITS'(log_release) - (gather_take ? DROP_BITS'(gather_count) : '0);
+    end
+  end
 
   // Beat 1 groups start at the lane after the last start of beat 0
   always_ff @(posedge clk) begin
@@ -732,8 +747,9 @@ module tlpchk_extractor import tlpchk_pkg::*; (
     end
   end
 
-  // The flit count needs the front clock until every flit has left egress
+  // The flit count needs the front clock until every flit has left egress,
+  // and the drop room until every promised entry has come back
   assign busy = stage_valid || (queue_count != 2'd0) || (|read_held) || window_busy || walk_valid ||
-                load_valid || release_flit || (in_flight != '0);
+                load_valid || release_flit || (in_flight != '0) || (drop_room != DROP_BITS'(DROP_DEPTH));
 
 endmodule

@@ -23,6 +23,7 @@ module tlpchk_log import tlpchk_pkg::*; (
   output logic [8:0]              log_write_pointer,
   output logic                    log_write_advance,
   output logic [2:0]              lost_events,
+  output logic [2:0]              log_release,
 
   // Error reports
   output logic                    err_valid,
@@ -40,7 +41,12 @@ module tlpchk_log import tlpchk_pkg::*; (
   output logic [31:0]             read_data
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // The front promises an entry to every start that it passes to the lanes
+  // and takes a group only while LANES entries are unpromised, so the queue
+  // never overflows. 24 entries cover the groups of the four cycles between
+  // the promise and its return, so only records that pile up make it wait.
+  localparam int QUEUE_DEPTH = DROP_DEPTH;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   // Entries equal modulo BANKS share one record select. That needs BANKS to
   // divide the depth, so a lane count that does not gets a select per entry.
@@ -70,15 +76,15 @@ module tlpchk_log import tlpchk_pkg::*; (
   logic [LANES-1:0]        arrive;
   logic [LANE_BITS-1:0]    rank [LANES];
   logic [LANE_BITS-1:0]    arrived_count;
-  logic [LANE_BITS-1:0]    accepted_count;
+  logic [LANE_BITS-1:0]    passed_count;
 
   record_t                 queue [QUEUE_DEPTH];
   record_t                 bank_record [BANKS];
   logic [QUEUE_DEPTH-1:0]  entry_write;
-  logic [2:0]              queue_head;
-  logic [2:0]              queue_tail;
-  logic [3:0]              queue_count;
-  logic [3:0]              queue_space;
+  logic [QUEUE_BITS-1:0]   queue_head;
+  logic [QUEUE_BITS-1:0]   queue_tail;
+  logic [QUEUE_BITS-1:0]   queue_tail_next;
+  logic [QUEUE_BITS:0]     queue_count;
   logic                    queue_pop;
 
   logic                    stage_clk;
@@ -152,13 +158,16 @@ module tlpchk_log import tlpchk_pkg::*; (
   // Drop queue
   // ==========================================================================
 
-  // The head leaves in every cycle, so its entry is free for this cycle's
-  // records. A record beyond the free entries is lost.
-  assign queue_pop      = queue_count != 4'd0;
-  assign queue_space    = 4'(QUEUE_DEPTH) - queue_count + 4'(queue_pop);
-  assign arrived_count  = count_ones(arrive);
-  assign accepted_count = (4'(arrived_count) < queue_space) ? arrived_count
-                                                           : LANE_BITS'(queue_space);
+  assign queue_pop     = queue_count != '0;
+  assign arrived_count = count_ones(arrive);
+  assign passed_count  = count_ones(verdict_valid & ~verdict_drop);
+
+  always_comb begin
+    logic [QUEUE_BITS:0] sum;
+    sum             = (QUEUE_BITS+1)'(queue_tail) + (QUEUE_BITS+1)'(arrived_count);
+    queue_tail_next = (sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) ? QUEUE_BITS'(sum - (QUEUE_BITS+1)'(QUEUE_DEPTH))
+                                                            : QUEUE_BITS'(sum);
+  end
 
   always_ff @(posedge log_clk) begin
     if (!rst_n) begin
@@ -166,21 +175,34 @@ module tlpchk_log import tlpchk_pkg::*; (
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      queue_head  <= queue_head + 3'(queue_pop);
-      queue_tail  <= queue_tail + 3'(accepted_count);
-      queue_count <= queue_count - 4'(queue_pop) + 4'(accepted_count);
+      if (queue_pop) begin
+        queue_head <= (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + QUEUE_BITS'(1);
+      end
+      queue_tail  <= queue_tail_next;
+      queue_count <= queue_count - (QUEUE_BITS+1)'(queue_pop) + (QUEUE_BITS+1)'(arrived_count);
+    end
+  end
+
+  // Entries returned to the front, one for each verdict that drops nothing
+  // and one for each record that leaves. The register runs on the free clock
+  // so that it falls back to zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_release <= '0;
+    end else begin
+      log_release <= 3'(passed_count) + 3'(queue_pop);
     end
   end
 
   // Records of one cycle take consecutive entries from the tail, so each bank
   // takes at most one of them, the record whose rank is the bank's distance
   // from the tail. The selects and write enables are decoded from the tail
-  // and the counts, which keeps the wide fan-out off the rank adders.
+  // and the count, which keeps the wide fan-out off the rank adders.
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      logic [2:0] offset;
-      offset             = 3'(entry) - queue_tail;
-      entry_write[entry] = (4'(offset) < 4'(arrived_count)) && (4'(offset) < queue_space);
+      int offset;
+      offset             = (entry + QUEUE_DEPTH - int'(queue_tail)) % QUEUE_DEPTH;
+      entry_write[entry] = offset < int'(arrived_count);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [2:0] distance;
@@ -220,7 +242,7 @@ module tlpchk_log import tlpchk_pkg::*; (
 
   assign log_full          = (log_write_pointer ^ log_read_pointer) == 9'h100;
   assign log_write_advance = queue_pop && !log_full;
-  assign lost_events       = (arrived_count - accepted_count) + 3'(queue_pop && log_full);
+  assign lost_events       = 3'(queue_pop && log_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

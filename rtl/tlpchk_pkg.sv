@@ -31,4 +31,8 @@ package tlpchk_pkg;
   localparam int HOLD_FLITS    = 64;
   localparam int HOLD_BITS     = $clog2(HOLD_FLITS);
 
+  // Drop queue of the header log
+  localparam int DROP_DEPTH    = 24;
+  localparam int DROP_BITS     = $clog2(DROP_DEPTH + 1);
+
 endpackage
