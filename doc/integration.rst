@@ -26,12 +26,14 @@ ports.
 
 Each reset is synchronous to its own clock and must be held low for at least
 four cycles of both clocks, so that the other domain sees it through its
-two-flop synchronizer. The port's reset controller must release ``link_rst_n``
-in step with ``link_clk`` and ``hresetn`` in step with ``hclk``. After a reset of
-the block, the link layer must restart with a flit whose DW 0 is a TLP boundary
-(the first beat taken is the first one with ``in_flit_start`` high). A TLP in
-flight at the reset is lost, and the link layer's replay or the transaction
-layer's completion timeout recovers it.
+two-flop synchronizer. The port's reset controller drives ``link_rst_n``, which
+must arrive at the pin within 300 ps of the ``link_clk`` edge, 80 ps less than
+the ingress signals. The controller must release ``link_rst_n`` in step with
+``link_clk`` and ``hresetn`` in step with ``hclk``. After a reset of the block,
+the link layer must restart with a flit whose DW 0 is a TLP boundary (the first
+beat taken is the first one with ``in_flit_start`` high). A TLP in flight at the
+reset is lost, and the link layer's replay or the transaction layer's completion
+timeout recovers it.
 
 3 Credits
 =========
@@ -39,9 +41,9 @@ layer's completion timeout recovers it.
 The block neither stalls ingress nor buffers beyond its hold buffer, so the
 port must advertise credits within the bounds below.
 
-==============================  ==============  =================================================
+==============================  ==============  ====================================================
 Bound                           Value           Reason
-==============================  ==============  =================================================
+==============================  ==============  ====================================================
 flits between the first         53              a flit holds a hold-buffer place from its beat 0
 ingress beat and the last                       until its beat 1 is passed on towards egress, and
 egress transfer                                 up to four flits lie beyond the hold buffer, with
@@ -49,11 +51,13 @@ egress transfer                                 up to four flits lie beyond the 
                                                 egress
 beats after ``eg_ready`` falls  96 (48 flits)   follows from the bound above with the five flits
                                                 that the block holds at line rate
-header credits                  128             a beat of 11 TLPs takes three group cycles, two
-                                                more than it takes to arrive, so 128 TLPs in such
+header credits                  128             a header credit returns when the beat that holds
+                                                its TLP's start is transferred at egress. A beat
+                                                of 11 TLPs takes three group cycles, two more
+                                                than it takes to arrive, so 128 TLPs in such
                                                 beats add at most 24 cycles, a backlog of 12
                                                 flits within the bound above
-==============================  ==============  =================================================
+==============================  ==============  ====================================================
 
 A flit whose beat 0 is taken with the hold buffer full is discarded with its
 beat 1 and counted in ``OVERFLOW_COUNT``. Framing is then not recovered until

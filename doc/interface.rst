@@ -283,15 +283,18 @@ with ``P`` of 4 or less these are the DWs from its start to the end of its OHC,
 and for a larger ``P`` the first eight DWs of its record. When they run into the
 next flit, the flit is held until that flit arrives.
 
-Each beat leaves 12 cycles after it was presented when each beat of its flit
-carries at most ``LANES`` starts, its neighbours arrive back to back, no earlier
-beat is still held and ``eg_ready`` is high. Each further group of ``LANES``
-starts in a beat of the flit adds one cycle, and so does each further group of
-an earlier beat that is still being judged. The limit of 14 cycles applies to
-flits of at most four TLPs in a stream whose beats carry at most ``LANES``
-starts each, because the block then takes one beat a cycle and no beat waits
-behind an earlier one. Behind a beat with more starts the rule for further
-groups applies.
+When each beat of a flit carries at most ``LANES`` starts, its neighbours
+arrive back to back, no earlier beat is still held and ``eg_ready`` is high,
+each beat leaves 12 cycles after it was presented, 11 when beat 1 of its flit
+carries no start and 10 when neither beat does, or in the cycle after the beat
+ahead of it if that is later. Each further group of ``LANES`` starts in a beat
+of the flit adds one cycle, and so does each further group of an earlier beat
+that is still being judged. A beat that is read back from the hold buffer
+leaves up to 5 cycles later than this rule gives, and so can a beat that is
+judged or leaves behind it. The limit of 14 cycles applies to flits of at most
+four TLPs in a stream whose beats carry at most ``LANES`` starts each, because
+the block then takes one beat a cycle and no beat waits behind an earlier one.
+Behind a beat with more starts the rule for further groups applies.
 
 A group of starts enters the lanes only while the drop queue (section 7.1) has
 room for ``LANES`` records beyond those that the groups already in the lanes
@@ -316,8 +319,8 @@ notes give the bounds). A flit whose beat 0 is taken while the hold buffer
 holds 64 flits is discarded with its beat 1 and adds one to
 ``OVERFLOW_COUNT``. A new flit start that discards a waiting beat 0 (section
 3.1) frees that flit's place before the test. Framing after a discarded flit,
-for this reason or for a beat out of sequence (section 3.1), is not recovered
-until a reset.
+discarded for this reason or by a new flit start (section 3.1), is not
+recovered until a reset. A discarded stray beat leaves the framing as it was.
 
 7 Error reports and header log
 ==============================
@@ -358,13 +361,13 @@ Word   Content
 0      header DW0 (byte 0 in bits 7:0)
 1      header DW1
 2      header DW2
-3      header DW3 (zero for a 3-DW header base)
+3      header DW3 (zero for a 3-DW header base when ``P`` is 4 or less)
 4      bits 4:0 error code, 7:5 lane, 10:8 prefix count ``P`` (7 when
        more than 7), 15:11 zero, 31:16 ``TIMESTAMP`` when judged
 =====  ===============================================================
 
-A header DW is taken from the record at offset ``P``. When the prefix rule
-fails and ``P`` exceeds 4, words 0 to 3 hold record DWs 4 to 7.
+A header DW is taken from the record at offset ``P``. When ``P`` exceeds 4,
+which fails the prefix rule, words 0 to 3 hold record DWs 4 to 7 unchanged.
 
 The log is a ring of 256 entries between ``LOG_RD`` (oldest unread) and
 ``LOG_WR`` (next free), both 9 bits. It holds ``LOG_WR - LOG_RD`` (mod 512)
@@ -382,15 +385,16 @@ one at a time, and holds ``ahb_hreadyout`` low until the access has been made
 in the ``link_clk`` domain. IDLE and BUSY transfers complete with OKAY and no
 wait state. Bursts are taken as single transfers.
 
-======================================  ====================================
-Case                                    Response
-======================================  ====================================
-read of any size                        the whole word at ``haddr[13:2]``
-write with ``ahb_hsize`` of 2 (word)    OKAY, register written
-write of another size                   ERROR, nothing written
-address with no register                read 0 with OKAY, write ignored
-``link_clk`` domain in reset            ERROR (section 10)
-======================================  ====================================
+====================================================  ====================================
+Case                                                  Response
+====================================================  ====================================
+read of any size                                      the whole word at ``haddr[13:2]``
+write with ``ahb_hsize`` of 2 (word)                  OKAY, register written
+write of another size, at any address                 ERROR, nothing written
+word write to a read-only register or the log window  OKAY, ignored
+address with no register                              read 0 with OKAY, word write ignored with OKAY
+``link_clk`` domain in reset                          ERROR (section 10)
+====================================================  ====================================
 
 An ERROR response takes two cycles, as AHB-Lite requires.
 
@@ -401,9 +405,9 @@ The registers are listed below. Counters are 32 bits and wrap. A write of any
 value to a counter clears it. When a write clears a counter in the same cycle
 as an event, the counter holds the event's increment afterwards.
 
-=======  ================  ======  ========  ================================================
+=======  ================  ======  ========  ================================================================
 Offset   Name              Access  Reset     Content
-=======  ================  ======  ========  ================================================
+=======  ================  ======  ========  ================================================================
 0x000    ID                RO      544C5043  block identifier
 0x004    CTRL              RW      0000001F  4:0 RULE_EN, 10:8 MPS
 0x008    TC_MAP            RW      00000001  7:0, bit t set when TC t is mapped
@@ -415,12 +419,15 @@ Offset   Name              Access  Reset     Content
 0x020    OVERFLOW_COUNT    RC      0         flits lost, hold buffer full
 0x024    LOG_WR            RO      0         8:0 next free log entry
 0x028    LOG_RD            RW      0         8:0 oldest unread log entry
-0x02C    TIMESTAMP         RO      0         15:0 link_clk cycles since reset
-0x030    BACKLOG           RO      0         6:0 flits with a beat waiting in the hold buffer
-=======  ================  ======  ========  ================================================
+0x02C    TIMESTAMP         RO      0         15:0 link_clk edges since the last edge that sampled link_rst_n
+                                             low, wrapping
+0x030    BACKLOG           RO      0         6:0 flits from the oldest beat whose hold-buffer read has not
+                                             been issued to the newest beat written
+=======  ================  ======  ========  ================================================================
 
-RC means read, and cleared by a write. Unused bits read 0. STATUS holds the bits
-below. Bits 2 to 4 are sticky and cleared by writing 1.
+RC means read, and cleared by a write. Unused bits read 0. ``BACKLOG`` reads 0
+while no beat waits for a hold-buffer read. STATUS holds the bits below. Bits 2
+to 4 are sticky and cleared by writing 1.
 
 =====  ===============  ===============================================
 Bit    Name             Set while or when
@@ -488,16 +495,20 @@ again leaves it set.
 
 ``link_rst_n`` low clears the ingress, extractor, lanes, flit records, hold
 buffer and log pointers, drop queue, counters and registers. While it is low,
-``in_valid`` is ignored, ``eg_valid`` and ``err_valid`` are low, and every AHB
-transfer that the ``hclk`` side takes while it sees the ``link_clk`` domain in
-reset is answered with ERROR. A transfer that is waiting when the ``link_clk``
-domain enters reset completes with ERROR, unless the ``link_clk`` side served it
-before, in which case it completes normally. Either way an OKAY response means
-that the access was made. Traffic in flight and unread log entries are lost.
-The first beat with ``in_flit_start`` high in the first cycle after
-``link_rst_n`` rises is taken (section 3.3). The ``hclk`` side sees the reset
-end a few cycles after it rises, once both sides of the crossing FIFOs have left
-reset, and serves transfers normally from then on.
+``in_valid`` is ignored, and every AHB transfer that the ``hclk`` side takes
+while it sees the ``link_clk`` domain in reset is answered with ERROR.
+``eg_valid`` and ``err_valid`` are low from the first ``link_clk`` edge that
+samples ``link_rst_n`` low, because every output comes from a register. A
+report that is valid in the cycle in which ``link_rst_n`` is first low is
+reported, and a beat that is valid then is transferred if ``eg_ready`` is high.
+A transfer that is waiting when the ``link_clk`` domain enters reset completes
+with ERROR, unless the ``link_clk`` side served it before, in which case it
+completes normally. Either way an OKAY response means that the access was made.
+Traffic in flight and unread log entries are lost. The first beat with
+``in_flit_start`` high in the first cycle after ``link_rst_n`` rises is taken
+(section 3.3). The ``hclk`` side sees the reset end a few cycles after it
+rises, once both sides of the crossing FIFOs have left reset, and serves
+transfers normally from then on.
 
 10.2 Reset of hclk domain alone
 -------------------------------

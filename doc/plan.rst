@@ -116,7 +116,7 @@ read back can never be discarded (R52).
 While beats wait, each new beat joins them and the front takes one beat a
 cycle from the read registers. A backlog therefore drains by one beat in each
 cycle without an input beat, about 0.06 beats a cycle at the 1,024 Gb/s line
-(R30). A beat on the read path reaches the front about three cycles after it
+(R30). A beat on the read path reaches the front three to five cycles after it
 would have entered directly, so the last waiting beats are always in flight
 while beats keep arriving. Once every waiting beat has its read issued, a new
 beat therefore loads from the beat bus into a free read register of its set,
@@ -124,8 +124,23 @@ counted against the same credits, and the hold buffer still writes it but
 does not read it. Each read register takes the read bus or the beat bus
 through a 2:1 select driven from flops, and a read and a bus beat that reach
 one set in the same cycle take its two registers. The front then returns to
-direct entry after one idle input cycle. ``BACKLOG`` counts the flits with at least one beat still
-waiting.
+direct entry after one idle input cycle. ``BACKLOG`` counts the flits from the
+oldest beat whose read has not been issued to the newest beat written.
+
+The read path sets the latency bound of a waiting beat (interface
+specification, section 6.3). A direct beat is decoded in its bus cycle. A
+waiting beat is decoded three cycles after its read is decided, because the
+read is issued in the next cycle, lands in a read register in the cycle after
+the read and is decoded one cycle later. When the oldest waiting beat is a
+beat 1, its read is decided in its bus cycle if it is written then, or one
+cycle later from the write buffer. A beat 0 is read only once its beat 1 is
+registered, one cycle after it, and only in a cycle of set 0's write phase, so
+its read is decided at worst two cycles after its bus cycle. A beat 1 behind a
+waiting beat 0 is read one cycle after it. A beat read back is therefore
+decoded at most 5 cycles later than it would have been as a direct beat, and
+the later stages take it as they take a direct beat. It leaves at most 5 cycles
+later than the latency rule gives, and a beat judged or sent behind it is held
+by no more.
 
 A flit counts against the hold buffer from its beat 0, and its address is
 released once its beat 1 has moved from the window to egress. A beat 0 is
@@ -327,14 +342,20 @@ Cycle  Beat 0 of the flit (beat 1 follows one cycle later)
 =====  ========================================================================
 
 Each beat therefore leaves 12 cycles after it is presented, against the limit
-of 14. Each further group of four starts in a beat adds one cycle, and so does
-each further group of an earlier beat that is still being walked or gathered,
-until an idle input cycle takes the delay out. The 14-cycle limit therefore
-holds for a stream in which no beat carries more than four starts (R56), which
-covers every flit of up to four TLPs (interface specification, section 6.3).
-At the line rate a beat holds its capture entry for six cycles, from the end
-of cycle 5 to the end of cycle 11. A beat read back from the hold buffer is
-decoded two cycles after its read and then follows the plan from cycle 1.
+of 14. A flit whose beat 1 holds no start is complete once the verdicts of
+beat 0 are in the record in cycle 8, and leaves after 11 cycles. A flit with no
+start at all is complete once the walk result of beat 1 is written in cycle 7,
+and leaves after 10. No beat leaves before the cycle after the beat ahead of
+it, so in a back-to-back stream a beat behind one that took 12 cycles also
+takes 12. Each further group of four starts in a beat adds one cycle, and so
+does each further group of an earlier beat that is still being walked or
+gathered, until an idle input cycle takes the delay out. The 14-cycle limit
+therefore holds for a stream in which no beat carries more than four starts
+(R56), which covers every flit of up to four TLPs (interface specification,
+section 6.3). At the line rate a beat holds its capture entry for six cycles,
+from the end of cycle 5 to the end of cycle 11. A beat read back from the hold
+buffer is decoded two cycles after its read and then follows the plan from
+cycle 1.
 
 5 Memories
 ==========
@@ -395,14 +416,15 @@ Clock       Source                                Period     Uncertainty   Mode
 ==========  ====================================  =========  ============  =====
 link_clk    port link_clk, centre of west edge    941.176    28 / 8        func
 hclk        port hclk, north edge                 2,500      75 / 8        func
-scan_clk    ports link_clk and hclk               5,000      0 / 8         shift
+scan_clk    ports link_clk and hclk               5,000      28 / 8        shift
 ==========  ====================================  =========  ============  =====
 
 In shift the tester drives ``scan_clk`` into both clock ports, so the block has
-no clock multiplexer. Each domain has its own synchronous reset. Each domain
-sees the other's reset only through a two-flop synchronizer, launched from a
-flop of the resetting domain's own clock. The ``hclk`` domain takes
-``hresetn`` directly.
+no clock multiplexer, and ``scan_clk`` takes the setup uncertainty of
+``link_clk`` because it runs on the same trees. Each domain has its own
+synchronous reset. Each domain sees the other's reset only through a two-flop
+synchronizer, launched from a flop of the resetting domain's own clock. The
+``hclk`` domain takes ``hresetn`` directly.
 
 In the ``link_clk`` domain the beat register, ``eg_valid`` and the control
 side (log, registers, FIFO link side) take ``link_rst_n`` directly, so no port
@@ -520,7 +542,8 @@ Local gate             Count  Register                                         B
 u_entry_gate_read      4      read registers, two for each set                 front
 u_entry_gate_stage     1      decode register                                  front
 u_entry_gate           2      queue entries                                    front
-u_entry_gate           5      window entries                                   front
+u_entry_gate           6      window entries                                   front
+u_entry_gate_skid      1      skid register between the walk and the gather    front
 u_entry_gate_result    1      walk result to the sequencer                     front
 u_entry_gate_walk0     8      beat 0 half of the start and end bits of each    egress
                               flit record

@@ -1,6 +1,6 @@
 # tlpchk
 
-tlpchk is the receive malformed-TLP checker of one x16 PCIe 6 root port in flit mode. It sits between the data link layer and the transaction layer, takes every 256-byte flit as two 1,024-bit beats, follows the TLP lengths across flits and judges each header in one of three check lanes (length against the maximum payload size, byte enables, 4 KB crossing, TC-to-VC mapping and prefix rules). Every beat leaves on the egress port with TLP start, end and drop marks, and the verdict of a TLP is known before its first beat leaves. A 256-entry header log keeps the header, error code, lane and timestamp of each dropped TLP, and an AHB-Lite slave on the 400 MHz fabric clock reads the log and the registers through register-based asynchronous FIFOs.
+tlpchk is the receive malformed-TLP checker of one x16 PCIe 6 root port in flit mode. It sits between the data link layer and the transaction layer, takes every 256-byte flit as two 1,024-bit beats, follows the TLP lengths across flits and judges each header in one of four check lanes (length against the maximum payload size, byte enables, 4 KB crossing, TC-to-VC mapping and prefix rules). Every beat leaves on the egress port with TLP start, end and drop marks, and the verdict of a TLP is known before its first beat leaves. A 256-entry header log keeps the header, error code, lane and timestamp of each dropped TLP, and an AHB-Lite slave on the 400 MHz fabric clock reads the log and the registers through register-based asynchronous FIFOs.
 
 The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM macros: eight fakeram7_64x256 form the hold buffer, and fakeram_256x128 and fakeram7_256x32 form the header log. Every data bus is one beat wide: the front decodes, walks and gathers one beat a cycle, four check lanes judge the headers, and the beat data crosses the block from the ingress pins in the west through the front to egress in the east, with the hold-buffer columns beside egress. Its clock trunk is planned in the floorplan, with one regional gate for ingress and extraction, each check lane, each hold-buffer set, egress and the log.
 
@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM m
 
 ## 1 Status
 
-The block is not signed off. The data path was rebuilt beat-wide (plan sections 3 and 4, review findings R51 to R61), because the flit-wide front could not be routed: its walk built columns in which every DW position selected among all positions, and its global route left 628,705 tracks of overflow (run place_pipeline_7). The new front walks one beat a cycle with a segmented walk, chosen from three forms timed alone at SS (runs/walk_study.rst), and a beat leaves 12 cycles after it was presented. The RTL is not frozen, because the gate for detailed routing is not met.
+The block is not signed off. The data path was rebuilt beat-wide (plan sections 3 and 4, review findings R51 to R61), because the flit-wide front could not be routed: its walk built columns in which every DW position selected among all positions, and its global route left 628,705 tracks of overflow (run place_pipeline_7). The new front walks one beat a cycle with a segmented walk, chosen from three forms timed alone at SS (runs/walk_study.rst), and its cycle plan takes a beat from ingress to egress in 12 cycles (plan section 4). The RTL is not frozen, because the gate for detailed routing is not met.
 
 The gate figures of the present RTL are listed below (runs/place_beat_front.rst).
 
@@ -58,6 +58,8 @@ The targets of the specification are listed below against the measured figures, 
 | buffer levels to a regional gate | 2 | 2 | flow_pass_10, `make clock-report` |
 | link_clk flops behind a regional gate | 85% | 94.1%, earlier RTL | flow_pass_10, `make clock-report` |
 | static IR drop per rail | 3% | VDD 1.45%, VSS 1.55% at SS, earlier RTL, estimates | flow_pass_7, sign-off ir |
+
+The egress gap after dense flits is the longest gap between the egress transfers of consecutive beats of flits of at most four TLPs, after the first flit with more, while input runs at full rate and eg_ready is high.
 
 ## 3 Documents
 
