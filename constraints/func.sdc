@@ -59,8 +59,9 @@ set_input_delay {*}$link_outside -min 0   [get_ports {in_valid in_flit_start in_
 set_input_delay {*}$link_outside -max 420 [get_ports eg_ready]
 set_input_delay {*}$link_outside -min 0   [get_ports eg_ready]
 
-# The reset leaves a register in the link layer and then fans out to every
-# link_clk flop through a buffer tree, so it gets less than the data inputs.
+# The reset comes from the port's reset controller. Its 300 ps is 80 ps less
+# than the ingress inputs get, because inside the block it reaches the beat
+# register, eg_valid, the control side and the two reset registers.
 set_input_delay {*}$link_outside -max 300 [get_ports link_rst_n]
 set_input_delay {*}$link_outside -min 0   [get_ports link_rst_n]
 

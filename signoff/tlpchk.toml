@@ -67,7 +67,7 @@ reason = "bits 0 to 26 are always high, because DWs 0 to 31 of beat 0 and DWs 32
 [[allow]]
 what   = "constant_output"
 names  = ["err_lane[2]"]
-reason = "the port carries lane numbers up to 5, and with three lanes its top bit is always low"
+reason = "the port is three bits wide, and with four lanes the lane number is 0 to 3, so bit 2 is always low"
 
 [[allow]]
 what   = "unread_input"
@@ -131,7 +131,7 @@ reason = "response FIFO words, read only once the synchronized write pointer sho
 # ----------------------------------------------------------------------------
 
 [[goal]]
-figure = "bench_dense_egress_gap_cycles"   # egress keeps flowing after dense flits
+figure = "bench_dense_egress_gap_cycles"   # longest egress gap in flits of up to four TLPs after denser ones
 max    = 8
 
 # ----------------------------------------------------------------------------
@@ -144,7 +144,9 @@ name     = "*"
 driver   = "BUFx4_ASAP7_75t_L"
 load_ff  = 10
 
-# Each reset is synchronous to its own clock and arrives with its interface.
+# Each reset is synchronous to its own clock. link_rst_n comes from the port's
+# reset controller with 300 ps, 80 ps less than the ingress inputs, and
+# hresetn arrives with the AHB signals.
 [[timing.port]]
 name     = "link_rst_n"
 modes    = ["func"]
