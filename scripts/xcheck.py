@@ -105,23 +105,35 @@ def main():
 
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", output, re.MULTILINE))
     for line in output.splitlines():
-        if line.startswith("UNKNOWN "):
+        if line.startswith(("UNKNOWN ", "FIRST UNKNOWN ", "STUCK ")):
             print("  " + line)
     for name, value in figures.items():
         print(f"FIGURE {name:<36} {value}")
-    needed = ("xcheck_unknown_outputs", "xcheck_link_samples", "xcheck_host_samples")
+    needed = ("xcheck_unknown_outputs", "xcheck_link_samples", "xcheck_host_samples", "xcheck_transfers_issued",
+              "xcheck_transfers_done", "xcheck_drops_sent", "xcheck_reports")
     if result.returncode != 0 or any(name not in figures for name in needed):
         print(output[-2000:])
         return fail("the simulation ended without its figures")
+    values = {name: int(figures[name]) for name in needed}
 
-    unknowns = int(figures["xcheck_unknown_outputs"])
-    sampled = int(figures["xcheck_link_samples"]) > 0 and int(figures["xcheck_host_samples"]) > 0
-    met = unknowns == 0 and sampled and "XCHECK PASS" in output
-    print(f"{'PASS' if met else 'FAIL'} {'xcheck_unknown_outputs':<38} {unknowns} == 0")
-    if not sampled:
+    # The transfer and report counts show that the stimulus reached the
+    # design, so that a quiet design cannot pass.
+    checks = [
+        ("xcheck_unknown_outputs", values["xcheck_unknown_outputs"] == 0,
+         f"{values['xcheck_unknown_outputs']} == 0"),
+        ("xcheck_transfers_done", values["xcheck_transfers_done"] == values["xcheck_transfers_issued"] > 0,
+         f"{values['xcheck_transfers_done']} == {values['xcheck_transfers_issued']}"),
+        ("xcheck_reports", values["xcheck_reports"] == values["xcheck_drops_sent"] > 0,
+         f"{values['xcheck_reports']} == {values['xcheck_drops_sent']}"),
+    ]
+    for name, met, text in checks:
+        print(f"{'PASS' if met else 'FAIL'} {name:<38} {text}")
+    if values["xcheck_link_samples"] == 0 or values["xcheck_host_samples"] == 0:
         return fail("no output was sampled")
+    met = all(met for _, met, _ in checks)
+    if met != ("XCHECK PASS" in output):
+        return fail("the bench's verdict differs from its figures")
     return 0 if met else 1
-
 
 if __name__ == "__main__":
     sys.exit(main())
