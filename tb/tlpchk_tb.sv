@@ -33,6 +33,8 @@ module tlpchk_tb;
   localparam int LINE_STEPS     = 24;
   localparam int RESET_HCLK     = 4;
   localparam int RESET_LINK     = 4;
+  localparam int DROP_FLITS     = 13;
+  localparam int RATE_MARGIN    = 50;
   localparam real HCLK_NS       = 2.5;
 
   localparam logic [31:0] ADDR_ID              = 32'h000;
@@ -312,6 +314,13 @@ module tlpchk_tb;
   int            late_beats      = 0;
   bit            group_latency   = 1'b0;
 
+  // Drop records estimated to wait for the log, one leaving a cycle
+  int            queue_left      = 0;
+  int            queue_cycle     = 0;
+  bit            queue_crowded   = 1'b0;
+  bit            beat_crowded [MAX_BEATS];
+  int            crowded_beats   = 0;
+
   // hclk monitor state
   int            hreset_edges  = 0;
   int            hreset_length = 0;
@@ -443,6 +452,29 @@ module tlpchk_tb;
     return "no difference";
   endfunction
 
+  // The latency rule of section 6.3 holds in a stream in which no beat
+  // carries more than one dropped TLP. A beat is taken outside it from a beat
+  // with more than one until the records counted from presentation, one
+  // leaving a cycle, would all have left the drop queue.
+  function automatic void note_presented(int k);
+    int drops = ones(exp_beat[k][1119:1088] & exp_beat[k][1055:1024]);
+    int empty = queue_cycle + queue_left;
+    if (empty <= cycle) begin
+      queue_left    = 0;
+      queue_crowded = 1'b0;
+    end else begin
+      queue_left = empty - cycle;
+    end
+    queue_left  = queue_left + drops;
+    queue_cycle = cycle;
+    if (drops > 1) queue_crowded = 1'b1;
+    beat_crowded[k] = queue_crowded;
+  endfunction
+
+  function automatic bit flit_crowded(int flit);
+    return beat_crowded[2 * flit] || beat_crowded[2 * flit + 1];
+  endfunction
+
   // Judging cycles of a beat, one for each group of LANES starts
   function automatic int beat_groups(int beat);
     return (beat_starts[beat] > LANES) ? (beat_starts[beat] + LANES - 1) / LANES : 1;
@@ -476,6 +508,7 @@ module tlpchk_tb;
   function automatic void check_rule_egress(int first, int last, string what);
     rule_egress(first, last);
     for (int beat = 2 * first; beat <= 2 * last + 1; beat++) begin
+      if (flit_crowded(beat / 2)) continue;
       if (out_cycle[beat] >= 0 && out_cycle[beat] < rule_out[beat]) early_beats = early_beats + 1;
       if (out_cycle[beat] < 0 || out_cycle[beat] > rule_out[beat]) begin
         fail($sformatf("%s: flit %0d beat %0d with %0d and %0d starts in its beats left %0d cycles after it was presented, expected %0d (section 6.3)",
@@ -486,10 +519,12 @@ module tlpchk_tb;
   endfunction
 
   // A beat is there to send once it would have left under the 12-cycle
-  // rule, counted for a beat 0 from one cycle before its beat 1
+  // rule, counted for a beat 0 from one cycle before its beat 1. A beat
+  // outside the rule is never due.
   function automatic bit beat_due(int k);
     int first;
     if (k >= exp_count || pres_cycle[k] < 0) return 1'b0;
+    if (flit_crowded(k / 2)) return 1'b0;
     first = pres_cycle[k];
     if (k % 2 == 0) begin
       if (pres_cycle[k + 1] < 0) return 1'b0;
@@ -522,7 +557,8 @@ module tlpchk_tb;
     // Latency, raw and from flit completion
     raw = cycle - pres_cycle[k];
     if (latency_on && raw > max_latency) max_latency = raw;
-    if (latency_checked && raw > LATENCY_LIMIT) begin
+    if (flit_crowded(k / 2)) crowded_beats = crowded_beats + 1;
+    if (latency_checked && raw > LATENCY_LIMIT && !flit_crowded(k / 2)) begin
       fail($sformatf("egress beat %0d took %0d cycles, above %0d", k, raw, LATENCY_LIMIT));
     end
     // An isolated flit with back-to-back beats that waits for no later flit,
@@ -531,6 +567,7 @@ module tlpchk_tb;
     // each of its beats. Leaving earlier is counted but harmless.
     first = 2 * (k / 2);
     if (flit_isolated[k / 2] && ready_mode == READY_HIGH && !flit_wait[k / 2] && (k < 2 || !flit_wait[k / 2 - 1])
+        && !flit_crowded(k / 2)
         && pres_cycle[first + 1] == pres_cycle[first] + 1
         && (group_latency || (beat_starts[first] <= LANES && beat_starts[first + 1] <= LANES))) begin
       effective = LATENCY_CYCLES + beat_groups(first) - 1 + beat_groups(first + 1) - 1;
@@ -542,7 +579,7 @@ module tlpchk_tb;
                        k / 2, k % 2, beat_starts[first], beat_starts[first + 1], raw, effective));
       end
     end
-    if (r5_on && !flit_late[k / 2]) begin
+    if (r5_on && !flit_late[k / 2] && !flit_crowded(k / 2)) begin
       first = pres_cycle[k];
       if (k % 2 == 0 && k + 1 < exp_count && pres_cycle[k + 1] - 1 > first) first = pres_cycle[k + 1] - 1;
       effective = cycle - first;
@@ -597,7 +634,10 @@ module tlpchk_tb;
         link_reset_length  = link_reset_edges;
       end
       link_reset_edges = 0;
-      if (in_valid && in_index >= 0) pres_cycle[in_index] = cycle;
+      if (in_valid && in_index >= 0) begin
+        pres_cycle[in_index] = cycle;
+        note_presented(in_index);
+      end
       if (link_checks_on) begin
         if (egress_held) begin
           if (!eg_valid) begin
@@ -897,6 +937,7 @@ module tlpchk_tb;
     for (int k = 0; k < MAX_BEATS; k++) begin
       pres_cycle[k] = -1;
       out_cycle[k]  = -1;
+      beat_crowded[k] = 1'b0;
     end
   endfunction
 
@@ -1610,6 +1651,9 @@ module tlpchk_tb;
   endtask
 
   task automatic finish_run();
+    if (crowded_beats > 0) begin
+      $display("%0d egress beats were outside the latency rule, behind beats of more than one dropped TLP", crowded_beats);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (fail_count == 0) begin
       $display("BENCH PASS");
@@ -2545,20 +2589,51 @@ module tlpchk_tb;
     check_all("reset_hclk workload");
   endtask
 
-  // Register rules, log full, LOG_RD rules, queue overflow and hold-buffer overflow
+  // Link reset with nothing in flight, and the bench state with it
+  task automatic restart_link();
+    reset_request_len = 20;
+    reset_request     = 1'b1;
+    while (link_reset_edges == 0) @(posedge link_clk);
+    clear_traffic();
+    clear_link_model();
+    while (link_reset_edges > 0) @(negedge hclk);
+    repeat (4) @(negedge hclk);
+  endtask
+
+  // Timestamps of log entries first to first + count - 1 never fall, and at
+  // most LANES records share one, since at most LANES verdicts leave the
+  // lanes in a cycle (section 7.1)
+  task automatic check_stamps(int first, int count, string what);
+    logic [31:0] data;
+    bit          error;
+    int          stamp;
+    int          previous = -1;
+    int          same     = 0;
+    for (int entry = first; entry < first + count; entry++) begin
+      ahb_read(ADDR_LOG + 32 * (entry % LOG_ENTRIES) + 16, data, error);
+      stamp = int'(data[31:16]);
+      if (error) begin
+        fail($sformatf("%s: log entry %0d word 4 answered ERROR", what, entry));
+        continue;
+      end
+      if (previous >= 0 && ((stamp - previous) & 16'hFFFF) >= 16'h8000) begin
+        fail($sformatf("%s: log entry %0d has timestamp %0d, below %0d of the entry before", what, entry, stamp, previous));
+      end
+      same = (stamp == previous) ? same + 1 : 1;
+      if (same > LANES) fail($sformatf("%s: %0d records with timestamp %0d, more than the lanes", what, same, stamp));
+      previous = stamp;
+    end
+  endtask
+
+  // Register rules, log full, LOG_RD rules, drop records of dense drops and hold-buffer overflow
   task automatic run_ahb();
     logic [31:0] data;
     bit          error;
     int          replay_flits;
-    int          reports;
-    int          tlp;
-    int          previous;
-    int          kept;
-    int          same_cycle;
-    int          report_tlp [64];
-    int          report_stamp [64];
-    bit          kept_tlp [19];
-    string       kept_list;
+    int          first;
+    int          start;
+    int          stop;
+    int          rate;
     int          overflow_first;
     int          overflow_out;
     int          overflow_kept;
@@ -2712,73 +2787,58 @@ module tlpchk_tb;
     release_traffic();
     check_all("ahb logfull replay");
 
-    // Queue overflow: nineteen drops in one flit
-    reset_request_len = 20;
-    reset_request     = 1'b1;
-    while (link_reset_edges == 0) @(posedge link_clk);
-    clear_traffic();
-    clear_link_model();
-    while (link_reset_edges > 0) @(negedge hclk);
-    repeat (4) @(negedge hclk);
+    // R25: 39 dropped reads back to back from DW 0 of flit 0, the 20th ending
+    // in DW 0 of flit 1, in four cycles and then a NOP flit, with the reset
+    // CTRL and TC_MAP and an empty log
+    restart_link();
     check_counters("ahb after the link reset");
-    errors_loose = 1'b1;
-    loose_count  = 0;
-    append_mrd_flit(19, 1, 7, 1'b0);
+    case_name = "39 drops";
+    for (int read = 0; read < 39; read++) stream_tlp(1'b0, 0, 1, 0);
+    while (stream_fill != 0) stream_put(32'h0, 1'b0, 1'b0, 1'b0);
     append_nop_flit(0);
     release_traffic();
-    drain("ahb nineteen drops");
-    repeat (40) @(posedge link_clk);
-    errors_loose = 1'b0;
-    reports  = loose_count;
-    previous = -1;
-    for (int tlp = 0; tlp < 19; tlp++) kept_tlp[tlp] = 1'b0;
-    for (int report = 0; report < reports && report < 64; report++) begin
-      ahb_read(ADDR_LOG + 32 * report + 4, data, error);
-      tlp = int'(data[31:24]);
-      if (error || tlp <= previous || tlp >= 19) begin
-        fail($sformatf("ahb: report %0d holds TLP %0d after TLP %0d", report, tlp, previous));
-        continue;
+    check_all("ahb 39 drops in two flits");
+    check_stamps(0, 39, "ahb 39 drops in two flits");
+    for (int beat = 1; beat < 6; beat++) begin
+      if (pres_cycle[beat] != pres_cycle[0] + beat) begin
+        fail($sformatf("ahb: beat %0d of the 39 drops presented %0d cycles after beat 0, expected %0d", beat,
+                       pres_cycle[beat] - pres_cycle[0], beat));
       end
-      previous       = tlp;
-      kept_tlp[tlp]  = 1'b1;
-      report_tlp[report] = tlp;
-      ahb_read(ADDR_LOG + 32 * report + 16, data, error);
-      report_stamp[report] = int'(data[31:16]);
-      if (loose_report[report] !== {1'b0, 8'(report), 3'(tlp % LANES), 5'h08}) begin
-        fail($sformatf("ahb: report %0d is %h for TLP %0d", report, loose_report[report], tlp));
-      end
-      exp_log[report]          = mrd_record(tlp, 1, 7, 5'h08);
-      exp_log_valid[report]    = 1'b1;
     end
-    kept_list = "";
-    for (int tlp = 0; tlp < 19; tlp++) if (kept_tlp[tlp]) kept_list = {kept_list, $sformatf(" %0d", tlp)};
-    $display("ahb: %0d of 19 drop records reported, TLPs%s", reports, kept_list);
 
-    // R25: records that arrive in one cycle (one timestamp) are taken in TLP
-    // order, so no lost record lies between two kept ones of the same cycle.
-    // At most six arrive in the first cycle and one leaves in each later
-    // cycle, so the first nine always fit.
-    same_cycle = 1;
-    for (int report = 1; report < reports && report < 64; report++) begin
-      if (report_stamp[report] != report_stamp[report - 1]) begin
-        same_cycle = 1;
-        continue;
-      end
-      same_cycle++;
-      if (report_tlp[report] != report_tlp[report - 1] + 1) begin
-        fail($sformatf("ahb: TLP %0d kept after a lost TLP judged in the same cycle as TLP %0d", report_tlp[report], report_tlp[report - 1]));
-      end
-      if (same_cycle > LANES) fail($sformatf("ahb: %0d records with timestamp %0d, more than the lanes", same_cycle, report_stamp[report]));
+    // R25: nineteen drops in one flit, every record kept in TLP order
+    restart_link();
+    case_name = "nineteen drops";
+    append_mrd_flit(19, 1, 7, 1'b1);
+    append_nop_flit(0);
+    release_traffic();
+    check_all("ahb nineteen drops");
+    check_stamps(0, 19, "ahb nineteen drops");
+
+    // Section 6.3: flits of 19 dropped reads back to back run at one TLP a
+    // cycle once the drop queue has filled, which the first two flits do. The
+    // log is emptied first, so it holds all 247 records.
+    empty_log("ahb");
+    case_name = "dropped stream";
+    first = exp_count / 2;
+    for (int flit = 0; flit < DROP_FLITS; flit++) append_mrd_flit(19, 100 + flit, 1, 1'b1);
+    append_nop_flit(0);
+    release_traffic();
+    check_all("ahb every TLP dropped");
+    start = first + 2;
+    stop  = first + DROP_FLITS - 1;
+    if (out_cycle[2 * start] < 0 || out_cycle[2 * stop] <= out_cycle[2 * start]) begin
+      fail("ahb: too few flits of dropped reads left egress to measure the rate");
+      rate = 0;
+    end else begin
+      rate = 1000 * 19 * (stop - start) / (out_cycle[2 * stop] - out_cycle[2 * start]);
     end
-    for (int tlp = 0; tlp < 9; tlp++) begin
-      if (!kept_tlp[tlp]) fail($sformatf("ahb: TLP %0d lost while the queue had room", tlp));
+    $display("ahb: %0d flits of 19 dropped reads, %0d TLPs a kilocycle from flit 2 to flit %0d", DROP_FLITS, rate, DROP_FLITS - 1);
+    $display("FIGURE dropped_tlps_per_kilocycle %0d", rate);
+    if (rate < 1000 - RATE_MARGIN || rate > 1000 + RATE_MARGIN) begin
+      fail($sformatf("ahb: a stream of dropped TLPs ran at %0d TLPs a kilocycle, expected 1000 within %0d (section 6.3)", rate,
+                     RATE_MARGIN));
     end
-    kept           = (reports < 19) ? reports : 19;
-    log_wr         = kept;
-    model_lost     = 19 - kept;
-    sticky_lost    = (kept < 19);
-    check_counters("ahb after nineteen drops");
-    check_log("ahb after nineteen drops");
 
     // Hold-buffer overflow: the hold buffer filled against a stalled egress,
     // then twenty flits more, all refused
