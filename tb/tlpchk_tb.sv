@@ -78,6 +78,18 @@ module tlpchk_tb;
   localparam int GAPS_ISOLATED = 3;
   localparam int GAPS_SPLIT    = 4;
 
+  // Start slots of beat 0 for flits of four and five reads in two runs at
+  // spacing 3 or 4, each leaving its own split of the earlier starts among the
+  // halves, quarters and eighths of the beat below a start
+  localparam int PATTERNS = 28;
+  localparam logic [31:0] START_PATTERNS [PATTERNS] = '{
+    32'h00090448, 32'h00120920, 32'h00241240, 32'h00024124, 32'h00048248, 32'h08100490,
+    32'h81004900, 32'h02411200, 32'h09044800, 32'h12092000, 32'h24124000, 32'h48248000,
+    32'h02000112, 32'h10089000, 32'h20112000, 32'h40224000, 32'h80490000, 32'h08000449,
+    32'h10000924, 32'h20001248, 32'h04000249, 32'h00904900, 32'h01208900, 32'h40002490,
+    32'h00482480, 32'h04824800, 32'h09248000, 32'h12490000
+  };
+
   localparam logic [127:0] MASK_BEAT0 = {128{1'b1}};
   localparam logic [127:0] MASK_BEAT1 = {20'h0, {108{1'b1}}};
 
@@ -1246,6 +1258,37 @@ module tlpchk_tb;
     end
   endfunction
 
+  // Flit of three-DW reads at the start slots of beat 0, NOPs elsewhere, with
+  // every other read on TC 7, from the first or the second
+  function automatic void append_pattern_flit(logic [31:0] starts, int serial, int odd, int gap);
+    int          tlp = 0;
+    int          tc;
+    logic [4:0]  codes [32];
+    int          tcs [32];
+    for (int dw = 0; dw < 64; dw++) flit_dw[dw] = '0;
+    for (int dw = 59; dw < 64; dw++) flit_dw[dw] = {8'hB0 + 8'(dw), 24'(serial)};
+    flit_sop  = '0;
+    flit_eop  = '0;
+    flit_drop = '0;
+    for (int slot = 0; slot < 32; slot++) begin
+      if (!starts[slot]) continue;
+      tc          = (tlp % 2 == odd) ? 7 : 0;
+      codes[tlp]  = mrd_code(tc);
+      tcs[tlp]    = tc;
+      for (int word = 0; word < 3; word++) begin
+        flit_dw[slot + word]   = mrd_dw(tlp, word, serial, tc);
+        flit_drop[slot + word] = (codes[tlp] != 0);
+      end
+      flit_sop[slot]     = 1'b1;
+      flit_eop[slot + 2] = 1'b1;
+      tlp++;
+    end
+    append_built_flit(gap);
+    for (int index = 0; index < tlp; index++) begin
+      if (codes[index] != 0) add_expected_record(codes[index], 3'(index % LANES), mrd_record(index, serial, tcs[index], codes[index]), 1'b1);
+    end
+  endfunction
+
   // Flit of count TLPs that each fail one rule, in turn the TC map, the 4 KB
   // boundary, the byte enables and the prefix order, from rule first on
   function automatic void append_rule_flit(int count, int serial, int first, int gap);
@@ -1412,6 +1455,38 @@ module tlpchk_tb;
     while (stream_fill != 0) stream_put(32'h0, 1'b0, 1'b0, 1'b0);
   endfunction
 
+  // Random short TLPs from the fill position for about count flits: reads of
+  // three and four DWs and writes of one to three DWs, or of up to 40 in mix
+  // 1, some behind a NOP or a local prefix, on TC 0, 1 or 7. Beats carry up
+  // to ten starts in any slots. At most one TLP that starts in a beat is
+  // dropped, so that the stream stays within the latency rule of section 6.3.
+  task automatic serve_short(int flits, int mix);
+    int last      = exp_count + 2 * flits;
+    int drop_beat = -1;
+    int payload;
+    int tc;
+    int lead;
+    int start;
+    int beat;
+    int mps;
+    while (exp_count < last) begin
+      payload = (random_below(10) < 6) ? 0 : 1 + random_below((mix == 0) ? 3 : 40);
+      tc      = (random_below(2) == 0) ? 0 : ((random_below(2) == 0) ? 1 : 7);
+      lead    = random_below(8);
+      lead    = (lead < 2) ? lead + 1 : 0;
+      start   = stream_fill + int'(lead == 1);
+      beat    = exp_count + ((start >= 59) ? 2 : int'(start >= 32));
+      mps     = (cfg_ctrl[10:8] > 5) ? 1024 : 32 << cfg_ctrl[10:8];
+      if ((!cfg_tc_map[tc] || payload > mps) && beat == drop_beat) begin
+        tc      = 0;
+        payload = (payload > mps) ? mps : payload;
+      end
+      if (!cfg_tc_map[tc] || payload > mps) drop_beat = beat;
+      stream_tlp(random_below(3) == 0, payload, tc, lead);
+    end
+    while (stream_fill != 0) stream_put(32'h0, 1'b0, 1'b0, 1'b0);
+  endtask
+
   // ==========================================================================
   // Service process
   // ==========================================================================
@@ -1428,6 +1503,7 @@ module tlpchk_tb;
   localparam int CMD_DRAIN       = 7;
   localparam int CMD_COUNTERS    = 8;
   localparam int CMD_LOG         = 9;
+  localparam int CMD_SHORT       = 10;
 
   int          command_kind    = 0;
   int          command_issued  = 0;
@@ -1463,6 +1539,7 @@ module tlpchk_tb;
         CMD_DRAIN:       serve_drain(command_what);
         CMD_COUNTERS:    serve_counters(command_what);
         CMD_LOG:         serve_log(command_what);
+        CMD_SHORT:       serve_short(command_count, command_policy);
         default:         fail($sformatf("unknown service command %0d", command_kind));
       endcase
       command_done = command_done + 1;
@@ -1535,6 +1612,12 @@ module tlpchk_tb;
   task automatic check_log(string what);
     command_what = what;
     command(CMD_LOG);
+  endtask
+
+  task automatic append_short(int flits, int mix);
+    command_count  = flits;
+    command_policy = mix;
+    command(CMD_SHORT);
   endtask
 
   // ==========================================================================
@@ -3104,6 +3187,35 @@ module tlpchk_tb;
     if (!start_before) fail("frame: no new start while more than eight beats ahead of the lone beat 0 were still to leave");
     if (!start_after) fail("frame: the last new start came before every beat ahead of the lone beat 0 had left");
 
+    // A lone beat 0 as a backlog drains: eight flits arrive against a stalled
+    // egress, eg_ready rises, and 0 to 11 flits of one read follow with an
+    // idle cycle ahead of each beat 0. Then comes a beat 0 with the TC of its
+    // flit inverted, which the real beat 0 discards 0 to 3 cycles later, and
+    // the real beat 1 follows 0 to 2 cycles after that. Some lone beat 0 thus
+    // arrives as the last beat waiting in the hold buffer is read.
+    clear_traffic();
+    case_name = "lone beats 0";
+    for (int variant = 0; variant < 48; variant++) begin
+      ready_mode = READY_LOW;
+      repeat (2) @(negedge link_clk);
+      for (int flit = 0; flit < 8; flit++) append_mrd_flit(1 + (flit + variant) % 3, 8 * variant + flit, 0, 1'b1);
+      release_traffic();
+      while (stim_pos < stim_limit) @(negedge link_clk);
+      repeat (8) @(negedge link_clk);
+      for (int flit = 0; flit < variant % 12; flit++) append_mrd_flit(1, 100 + flit, 0, 1'b1, 1);
+      decoy_pos = stim_count;
+      add_stim('0, -1, 1);
+      append_mrd_flit(2, 150 + variant, 0, 1'b1, variant / 12);
+      stim_beat[decoy_pos]        = stim_beat[decoy_pos + 1];
+      stim_beat[decoy_pos][15:13] = ~stim_beat[decoy_pos][15:13];
+      stim_gap[decoy_pos + 2]     = variant % 3;
+      ready_mode  = READY_HIGH;
+      release_traffic();
+      model_frame = model_frame + 1;
+      drain("frame lone beat 0 as a backlog drains");
+    end
+    check_counters("frame lone beats 0 as a backlog drains");
+
     // R60: a stray beat 1 with ten flits held, then the hold buffer filled
     // until a flit is refused, a stray beat 1 and one more refused flit, all
     // against a stalled egress. Every held flit then leaves unchanged, its
@@ -3174,6 +3286,9 @@ module tlpchk_tb;
     int latency_after_ten [2];
     int latency_after_six [2];
     int latency_after_five [2];
+    int first;
+    int first_beat;
+    int first_reports;
     group_latency = 1'b1;
     load_case("packed");
     start_run(1'b0, case_meta[4], case_meta[5]);
@@ -3228,6 +3343,70 @@ module tlpchk_tb;
     check_all("groups four to eight drops a flit");
     $display("groups: %0d beats of isolated flits checked against their latency, %0d late and %0d early", exact_checked, late_beats,
              early_beats);
+
+    // Isolated flits of the start patterns, every read dropped in one of
+    // the two flits of each
+    case_name = "start patterns";
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      for (int odd = 0; odd < 2; odd++) append_pattern_flit(START_PATTERNS[pattern], 2 * pattern + odd, odd, ISOLATION_GAP);
+    end
+    release_traffic();
+    check_all("groups start patterns");
+
+    // In each beat, 0 to 10 reads and then a TLP that crosses into the next
+    // beat and ends 3 to 9 DWs into it, where a dropped read starts. The next
+    // beat's walk thus begins at every early DW while the beat ahead takes
+    // one to three groups. The flits run back to back, then again with
+    // random eg_ready.
+    configure(CTRL_RESET, 32'h1);
+    case_name = "landings";
+    for (int round = 0; round < 2; round++) begin
+      empty_log("groups");
+      for (int reads = 0; reads <= 10; reads += 2) begin
+        for (int landing = 3; landing <= 9; landing++) begin
+          for (int beat = 0; beat < 2; beat++) begin
+            for (int read = 0; read < reads && stream_fill + 3 < 32 + 27 * beat; read++) stream_tlp(1'b0, 0, 0, 0);
+            stream_reach((beat == 0) ? 32 + landing : landing);
+            stream_tlp(1'b0, 0, 7, 0);
+          end
+        end
+      end
+      while (stream_fill != 0) stream_reach(0);
+      if (round == 1) begin
+        ready_mode = READY_RANDOM;
+        ready_pct  = 60;
+      end
+      release_traffic();
+      check_all($sformatf("groups landings, round %0d", round));
+      ready_mode = READY_HIGH;
+    end
+
+    // Random short TLPs at full rate, then with random idle cycles and
+    // eg_ready, so that the later groups of a beat and a table held behind
+    // them take many forms. A start left out of its groups or judged twice
+    // changes TLP_COUNT, and a dropped one judged in the wrong lane changes
+    // its report.
+    configure(CTRL_RESET, 32'h1);
+    case_name     = "short TLPs";
+    first_beat    = exp_count;
+    first_reports = exp_error_count;
+    for (int round = 0; round < 4; round++) begin
+      empty_log("groups");
+      first = stim_count;
+      append_short(20, round % 2);
+      if (round >= 2) begin
+        for (int beat = first; beat < stim_count; beat++) begin
+          if (random_below(4) == 0) stim_gap[beat] = 1 + random_below(3);
+        end
+        ready_mode = READY_RANDOM;
+        ready_pct  = 70;
+      end
+      release_traffic();
+      check_all($sformatf("groups short TLPs, round %0d", round));
+      ready_mode = READY_HIGH;
+    end
+    $display("groups: %0d flits of random short TLPs, %0d of their TLPs dropped", (exp_count - first_beat) / 2,
+             exp_error_count - first_reports);
   endtask
 
   // Rules case, then isolated drops: each is logged and err_valid falls again (R17)
