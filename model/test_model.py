@@ -502,7 +502,7 @@ class OverflowTests(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
-# Lanes and the drop queue
+# Lanes and drop records
 # ----------------------------------------------------------------------------
 
 class LaneTests(unittest.TestCase):
@@ -531,12 +531,13 @@ class LaneTests(unittest.TestCase):
         if model.LANES == 4:
             self.assertEqual(lanes, [0, 1, 2, 3, 0, 1, 2, 3])
 
-    def test_drop_queue(self):
-        self.assertEqual(model.drop_queue([4, 4, 4, 4, 3]), [4, 4, 2, 1, 1])
-        self.assertEqual(model.drop_queue([3] * 6 + [1]), [3, 3, 3, 2, 1, 1, 1])
-        self.assertEqual(model.drop_queue([6, 6, 6, 1]), [6, 3, 1, 1])
-        self.assertEqual(model.drop_queue([4, 0, 0, 0, 4, 4]), [4, 0, 0, 0, 4, 4])
-
+    def test_drops_kept_while_log_has_room(self):
+        checker = run([mrd32(MRD32_L1_TC1)] * 39)
+        self.assertEqual(len(checker.reports), 39)
+        self.assertEqual([report.lost for report in checker.reports], [0] * 39)
+        self.assertEqual([report.index for report in checker.reports], list(range(39)))
+        self.assertEqual(checker.lost_count, 0)
+        self.assertEqual(checker.read_register(model.REG_LOG_WR), 39)
 
 if __name__ == "__main__":
     unittest.main()

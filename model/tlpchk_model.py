@@ -31,7 +31,6 @@ TLP_DWS      = 59
 BEAT_DWS     = 32
 RECORD_DWS   = 12
 LONG_RUN_DWS = 8
-QUEUE_DEPTH  = 8
 LOG_ENTRIES  = 256
 POINTER_MOD  = 512
 
@@ -251,22 +250,6 @@ def logged_header(record):
     base_dws = HeaderFields.decode(record[prefix_count]).base_dws
     words = list(record[prefix_count:prefix_count + base_dws]) + [0] * (4 - base_dws)
     return tuple(words), prefix_count
-
-
-def drop_queue(arrivals, depth=QUEUE_DEPTH):
-    """Records kept in each cycle from the counts of records arriving.
-
-    One record a cycle leaves a non-empty queue, and that entry counts as
-    free for the records that arrive in the same cycle.
-    """
-    held = 0
-    kept = []
-    for count in arrivals:
-        leaving = 1 if held else 0
-        taken = min(count, depth - held + leaving)
-        held += taken - leaving
-        kept.append(taken)
-    return kept
 
 
 # ----------------------------------------------------------------------------
