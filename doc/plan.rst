@@ -553,7 +553,7 @@ u_entry_gate_drop      8      drop bits of each flit record                    e
 u_entry_gate           7      capture entries                                  egress
 u_entry_gate_marks     7      marks of each capture entry                      egress
 u_entry_gate_output    1      egress output register                           egress
-u_entry_gate           8      drop queue entries                               log
+u_entry_gate           24     drop queue entries                               log
 u_entry_gate_stage     1      log write stage                                  log
 =====================  =====  ===============================================  ========
 
@@ -773,12 +773,16 @@ in each direction.
 11.2 Size
 ---------
 
-The first synthesis of the beat-wide RTL, run beat_front_1
-(runs/place_beat_front.rst), gave 124,008 cells, of which 28,612 are flops.
-Run beat_front_2, with the queue, the write buffer and the core reset
-register, gave 131,244 cells and 30,653 flops, 31% above the specification's
-planned size of 100,000 synthesized cells. The sixth window entry and the
-skid register came after it and add about 1,200 flops. The flops of each unit are listed below as estimates,
+The specification plans about 50,000 placed standard cells, and the size
+check allows 1.5 times that, 75,000 cells, in the synthesized netlist. The
+beat-wide RTL misses it. Run flow_beat_1 (runs/flow_beat_1.rst) synthesized
+149,843 cells, of which 34,256 are flops, twice the allowed count, and the
+miss stands in signoff/pending. Most of the excess is beat data. The window,
+the read registers and the capture entries each hold whole beats of 1,024
+bits, and every such register has a select in front of it, so about 20,600
+flops and a similar number of select cells follow from holding a beat in
+several places of the pipeline. The 24-entry drop queue adds about 3,700
+flops of records. The flops of each unit are listed below as estimates,
 counted from the register widths of the RTL before synthesis removes constant
 bits, except where the table names another source.
 
@@ -796,8 +800,8 @@ sequencer                 1,512         eight records of 189 bits
 egress                    about 9,020   seven capture entries of 1,124 bits
 ingress                   about 1,160   beat register
 hold buffer               about 1,090   write buffer
-log, registers, AHB       about 1,700   drop queue, the rest of run beat_front_1's
-                                        flops
+log, registers, AHB       about 4,170   drop queue of 24 records of 154 bits, the
+                                        rest of run beat_front_1's flops
 ========================  ============  ============================================
 
 The window, the read registers and the capture entries hold about 17,800 of
