@@ -140,3 +140,8 @@ beat_front_3,synth,,,,,,33481
 beat_front_3,global_place,-1725.2,-1825484.3,11.1,,,36772
 beat_front_3,detail_place,-96.3,-41989.3,11.0,,,38025
 beat_front_3,study_global_route,,,,108739,,38025
+flow_beat_1,synth,,,,,,35203
+flow_beat_1,detail_place,-5.6,-102.6,8.6,,,40110
+flow_beat_1,cts,-476.9,-309122.1,-93.4,,,41760
+flow_beat_1,global_route,-715.6,-3591732.8,-430.3,293994,,41760
+flow_beat_1,detail_route,,,,,456601,41760
