@@ -4,60 +4,51 @@ tlpchk is the receive malformed-TLP checker of one x16 PCIe 6 root port in flit 
 
 The block is one flat level in ASAP7 at 1,062.5 MHz (941.176 ps) with ten SRAM macros: eight fakeram7_64x256 form the hold buffer, and fakeram_256x128 and fakeram7_256x32 form the header log. Every data bus is one beat wide: the front decodes, walks and gathers one beat a cycle, four check lanes judge the headers, and the beat data crosses the block from the ingress pins in the west through the front to egress in the east, with the hold-buffer columns beside egress. Its clock trunk is planned in the floorplan, with one regional gate for ingress and extraction, each check lane, each hold-buffer set, egress and the log.
 
-![Placed layout](runs/layout_beat_front_3.png)
+![Layout after the clock tree, run flow_beat_1](runs/layout_flow_beat_1.png)
 
 ## 1 Status
 
-The block is not signed off. The data path was rebuilt beat-wide (plan sections 3 and 4, review findings R51 to R61), because the flit-wide front could not be routed: its walk built columns in which every DW position selected among all positions, and its global route left 628,705 tracks of overflow (run place_pipeline_7). The new front walks one beat a cycle with a segmented walk, chosen from three forms timed alone at SS (runs/walk_study.rst), and its cycle plan takes a beat from ingress to egress in 12 cycles (plan section 4). The RTL is not frozen, because the gate for detailed routing is not met.
+The block is not signed off. The beat-wide RTL of commit 24ae781 was taken through routing to GDS in run flow_beat_1 (runs/flow_beat_1.rst), and the sign-off was run on that database. It fails on the clock tree and on the routing. The regional gates see the clock about 1,000 ps before the flops behind them, so every gate enable misses setup, insertion and skew are far over their targets, and hold repair stopped at its cap with hold still open at FF. The global route left 293,994 tracks of overflow on the three east-west layers, so the detailed route holds 456,601 violations and DRC, LVS and the routing check fail. The function checks pass. Every miss stands in signoff/pending with its figure.
 
-The gate figures of the present RTL are listed below (runs/place_beat_front.rst).
+Two changes of that commit are in the RTL and its tests. No drop record is lost while the log has room: the front passes a group of starts to the lanes only while the 24-entry drop queue has room for its records, so a stream that drops more than one TLP a cycle runs at the log's one record a cycle (interface specification, sections 6.3 and 7.1). The crossing FIFOs' reset exchange has a defined state from a power-up reset, so the four-state simulation now makes AHB-Lite transfers and sends flits with dropped TLPs after reset and finds no unknown control output (plan section 6).
 
-| Gate for detailed routing | Goal | Present | Run |
-|---|---|---|---|
-| every cut ratio, east-west and north-south | at most 0.6 | 0.76 at x = 150 um (the window's registers over hold-buffer slice 0), every other cut 0.57 or less, north-south 0.19 or less | beat_front_3 |
-| global route | no overflow | 108,739 tracks in the study route of the placed database (87,117 in run beat_front_2, 628,705 for the flit-wide front) | beat_front_3 |
-| placed WNS at SS | about -47 ps | -96.3 ps, the walk's table stage, decode and the reset of the control side | beat_front_3 |
-| synthesized cells | near 100,000 | 136,231 (31,780 flops, about 20,600 of them beat data) | beat_front_3 |
-| bench | pass | 16 of 16 items (twelve runs), 2,000 millicycles a flit, 12 cycles | this commit, function check |
-| coverage, mutants | pass | coverage 3 of 3 items; mutants 27 of 30 caught (3 by time-out), control 20 of 20; survivors 25, 27 and 30 listed in runs/place_beat_front.rst | this commit, function check |
-| walk proof, lint | pass | pass (`make walk-proof`); lint clean apart from five warnings in the walk | commit 5b8bb12 |
-
-The dense run's drain check failed on the first integration, because a beat from the beat bus could load only one of the two read registers of its set; with either register free to it, the backlog after a 20-cycle stall drains during line-rate traffic (runs/place_beat_front.rst, section 7). The placement runs of the table above are of the RTL before that change.
-
-Detailed routing and the sign-off have not been run on the beat-wide RTL. The routed figures in signoff/pending come from run flow_pass_10 and sign-off run signoff_pass_11 on the RTL of commit 0c46357, two designs back, as each row says.
+The state of each part is listed below.
 
 | Part | State |
 |---|---|
-| specification, plan, integration notes, review table | the plan describes the block as built; the beat-wide change was reviewed before its RTL (R51 to R61), and the fixes as built are recorded there |
-| reference model and generated cases | overflow tested at beat 0, four lanes; the committed cases equal the generator's output |
-| RTL | beat-wide front at full size, LANES 4; not frozen |
-| testbench | twelve runs from the specification, all pass; coverage and mutants pass |
-| walk proof | one beat of the segmented walk equals the reference walk for every beat and carried state, in five stages (`make walk-proof`) |
-| synthesis | 136,231 cells (run beat_front_3), within the size limit of 150,000 and 36% above the planned 100,000 |
-| floorplan | hold-buffer columns in the south-east beside egress, log macros in the north-west corner, ingress pins below them; die 350.622 x 219.240 um (76,870 um2 against the goal of 75,600 um2) |
-| placement | -96.3 ps after detailed placement and repair (run beat_front_3) against about -47 ps (open) |
-| clock tree, routing, sign-off | not run on the beat-wide RTL; figures of earlier RTL in signoff/pending |
+| specification, plan, integration notes, review table | the plan describes the block as built; the beat-wide change was reviewed before its RTL (R51 to R61) |
+| reference model and generated cases | every drop record kept while the log has room; the committed cases equal the generator's output |
+| RTL | beat-wide front at full size, LANES 4, drop queue of 24 records; not frozen |
+| testbench | twelve runs from the specification, 16 of 16 items pass; coverage 3 of 3; mutants 29 of 30 caught and control 20 of 20, with survivor 27 (a term of the walk's start rank held at 0) in need of a better test |
+| four-state simulation, walk proof, scan shift | pass (`make xcheck`, `make walk-proof`, `make scan-shift` on run flow_beat_1, 16 chains) |
+| synthesis | 149,843 cells, 34,256 flops (run flow_beat_1), twice the size check's 75,000 |
+| floorplan | hold-buffer columns in the south-east beside egress, log macros in the north-west corner; die 359.640 x 224.910 um (80,885 um2) |
+| placement, clock tree, routing | run flow_beat_1: -5.6 ps placed, -476.9 ps after the tree, 293,994 tracks of global route overflow, 456,601 detailed route violations |
+| sign-off | run flow_beat_1 with the present sign-off configuration; results below and in runs/flow_beat_1.rst |
 
 ## 2 Targets and results
 
-The targets of the specification are listed below against the measured figures, each with the run that gave it. Figures marked as estimates rest on placement parasitics or on the macros' typical-only views. Rows from runs flow_pass_10 and signoff_pass_11 are of the RTL of commit 0c46357, before the beat-wide front.
+The targets of the specification are listed below against the measured figures, each with the run that gave it. Figures from run flow_beat_1 rest on the macros' typical-only views and are estimates where they depend on the macros' timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, sustained workload | 2,000 millicycles a flit | 2,000 | bench `test=workload`, commit 5b8bb12 |
-| ingress to egress without stall | 14 cycles | 12 | bench `test=workload`, commit 5b8bb12 |
-| egress gap after dense flits | 8 cycles | 0 | bench `test=dense`, commit 5b8bb12 |
-| placed WNS at SS | about -47 ps | -96.3 ps, TNS -41,989 ps | beat_front_3 |
-| start utilization | 48% | 48.0% (die 350.622 x 219.240 um) | beat_front_3, floorplan log |
-| die area goal | 75,600 um2 | 76,870 um2 (open) | beat_front_3 |
-| synthesized cells | 100,000 planned, 150,000 size limit | 136,231 | beat_front_3 |
-| SLVT share | 28% of cells | 15.84% on the routed database of earlier RTL | flow_pass_10, `make cell-report` |
-| hold buffers | 8% of cell area | 1.98% on the routed database of earlier RTL | flow_pass_10, `make cell-report` |
-| insertion delay, link_clk and scan_clk | 350 ps | 1,518.4 ps at SS, earlier RTL, estimates | flow_pass_10, `make clock-report` |
-| skew, link_clk and scan_clk | 80 ps | link_clk 431.8 ps, scan_clk 749.8 ps at SS, earlier RTL, estimates | flow_pass_10, `make clock-report` |
-| buffer levels to a regional gate | 2 | 2 | flow_pass_10, `make clock-report` |
-| link_clk flops behind a regional gate | 85% | 94.1%, earlier RTL | flow_pass_10, `make clock-report` |
-| static IR drop per rail | 3% | VDD 1.45%, VSS 1.55% at SS, earlier RTL, estimates | flow_pass_7, sign-off ir |
+| throughput, sustained workload | 2,000 millicycles a flit | 2,000 | bench `test=workload`, commit 24ae781 |
+| ingress to egress without stall | 14 cycles | 12 | bench `test=workload`, commit 24ae781 |
+| egress gap after dense flits | 8 cycles | 0 | bench `test=dense`, commit 24ae781 |
+| dropped TLPs, stream of drops only | one a cycle (interface specification, section 6.3) | 1,000 a kilocycle | bench `test=ahb`, commit 24ae781 |
+| setup at SS | 0 ps | not met: -1,014.8 ps, 16,088 endpoints, estimates | flow_beat_1, sign-off slack |
+| hold at FF | 0 ps | not met: -517.7 ps, 16,480 endpoints, estimates | flow_beat_1, sign-off slack |
+| every gate enable meets setup | 0 ps | not met: -929.4 ps at SS (front), -339.9 ps at FF (front), estimates | flow_beat_1, `make clock-report` |
+| insertion delay, link_clk and scan_clk | 350 ps | not met: 1,696.3 ps at SS, 1,429.2 ps at FF, estimates | flow_beat_1, `make clock-report` |
+| skew, link_clk and scan_clk | 80 ps | not met: link_clk 741.7 ps, scan_clk 902.3 ps at SS, estimates | flow_beat_1, `make clock-report` |
+| buffer levels to a regional gate | 2 | 2 | flow_beat_1, `make clock-report` |
+| link_clk flops behind a regional gate | 85% | 95.4% | flow_beat_1, `make clock-report` |
+| SLVT share | 28% of cells | 14.09% | flow_beat_1, `make cell-report` |
+| hold buffers | under 8% of cell area | not met until hold closes at FF: 1.9%, where hold repair stopped at its cap of 4% of the cells (RSZ-0060) with 18,419 endpoints short | flow_beat_1, `make cell-report` |
+| static IR drop per rail | 3% | VDD 1.12%, VSS 1.23% at SS, estimates | flow_beat_1, sign-off ir |
+| start utilization | 48% | 47.97% | flow_beat_1, `make cell-report` |
+| die area goal | 75,600 um2 | not met: 80,885 um2 | flow_beat_1, floorplan log |
+| placed standard cells | about 50,000 planned, 75,000 synthesized cells by the size check | not met: 149,843 synthesized (137,560 by the size check's count), 175,163 placed and routed | flow_beat_1, sign-off size and `make cell-report` |
 
 The egress gap after dense flits is the longest gap between the egress transfers of consecutive beats of flits of at most four TLPs, after the first flit with more, while input runs at full rate and eg_ready is high.
 
@@ -68,7 +59,7 @@ The egress gap after dense flits is the longest gap between the egress transfers
 | doc/interface.rst | ports, TLP format, check rules, egress marks, flow control, registers, ordering and resets |
 | doc/plan.rst | units, data path, cycle plan, memories, clocks, clock trunk and gates, floorplan, power grid, scan |
 | doc/integration.rst | placement in the port, resets, credit bounds, assumed chip power grid, scan |
-| doc/design_review.rst | review findings R1 to R50 with their fixes and covering tests |
+| doc/design_review.rst | review findings R1 to R61 with their fixes and covering tests |
 | runs/ | run table and run records |
 
 ## 4 Tools
